@@ -106,7 +106,7 @@ test: model-test fourstate latency
 OWN_CPUS       ?= 14
 OWN_WORK       ?= build/own
 NLDM_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-BRANCH_FINAL    = $(BRANCH_RESULTS)/6_final
+BRANCH_FINAL    = $(BRANCH_FINAL_RESULTS)/6_final
 TOP_FINAL       = $(TOP_WORK)/results/asap7/pimc_top/base/6_final
 TOP_MACRO_LIBS  = $(NLDM_DIR)/fakeram7_256x256.lib $(NLDM_DIR)/fakeregfile_64x64.lib
 BRANCH_SRAM_LIB = $(NLDM_DIR)/fakeram_256x128.lib

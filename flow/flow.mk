@@ -109,15 +109,35 @@ $(BRANCH_STAGE)/route.done: $(BRANCH_STAGE)/grt.done
 	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(BRANCH_STAGE)/final.done: $(BRANCH_STAGE)/route.done
-	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
-	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
+# Threshold-voltage ECO on the routed database (partition_eco.tcl) for the
+# setup that only extraction shows (run branch_route2). Finishing and GDS
+# follow in the flow variant "eco", which holds the partition's final results.
+BRANCH_FINAL_RESULTS := $(FLOW_BUILD)/results/asap7/pimc_branch/eco
+BRANCH_ECO_VARS       = PIMC_ECO_SETUP_MARGIN=15
+
+$(BRANCH_STAGE)/eco.hash: $(BRANCH_STAGE)/route.done FORCE
+	$(call hash_inputs,$(BRANCH_RESULTS)/5_route.odb $(BRANCH_RESULTS)/5_route.sdc flow/scripts/partition_eco.tcl,$(BRANCH_ECO_VARS))
+
+$(BRANCH_STAGE)/eco.done: $(BRANCH_STAGE)/eco.hash $(BRANCH_STAGE)/route.done
+	rm -rf $(BRANCH_FINAL_RESULTS)
+	@mkdir -p $(BRANCH_FINAL_RESULTS)
+	cp $(BRANCH_RESULTS)/5_route.odb $(BRANCH_FINAL_RESULTS)/5_eco_in.odb
+	cp $(BRANCH_RESULTS)/5_route.sdc $(BRANCH_FINAL_RESULTS)/5_eco_in.sdc
+	$(BRANCH_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" $(BRANCH_ECO_VARS) \
+	  run RUN_SCRIPT=$(abspath flow/scripts/partition_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	grep -q '^ECO done' $(FLOW_BUILD)/logs/asap7/pimc_branch/eco/5_4_eco.log
 	touch $@
 
-.PHONY: branch-cts branch-grt branch-route branch-final
+$(BRANCH_STAGE)/final.done: $(BRANCH_STAGE)/eco.done
+	$(BRANCH_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" do-finish
+	$(BRANCH_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" do-gds
+	touch $@
+
+.PHONY: branch-cts branch-grt branch-route branch-eco branch-final
 branch-cts:   $(BRANCH_STAGE)/cts.done
 branch-grt:   $(BRANCH_STAGE)/grt.done
 branch-route: $(BRANCH_STAGE)/route.done
+branch-eco:   $(BRANCH_STAGE)/eco.done
 branch-final: $(BRANCH_STAGE)/final.done
 
 $(BRANCH_STAGE)/check.done: $(BRANCH_STAGE)/place.done scripts/check_floorplan.tcl
@@ -128,7 +148,7 @@ $(BRANCH_STAGE)/check.done: $(BRANCH_STAGE)/place.done scripts/check_floorplan.t
 # Abstracts for the top, from the routed partition with its extracted
 # parasitics, each corner in a session of its own
 BRANCH_VIEWS := $(FLOW_BUILD)/pimc_branch
-VIEW_INPUTS   = VIEW_ODB=$(BRANCH_RESULTS)/6_final.odb VIEW_SPEF=$(BRANCH_RESULTS)/6_final.spef
+VIEW_INPUTS   = VIEW_ODB=$(BRANCH_FINAL_RESULTS)/6_final.odb VIEW_SPEF=$(BRANCH_FINAL_RESULTS)/6_final.spef
 
 branch-views: $(BRANCH_STAGE)/views.done
 

@@ -31,7 +31,7 @@ else
 PARTITION_LEF         ?= $(TOP_REPO)/build/flow/pimc_branch/pimc_branch.lef
 PARTITION_SLOW_LIB    ?= $(TOP_REPO)/build/flow/pimc_branch/pimc_branch_slow.lib
 PARTITION_FAST_LIB    ?= $(TOP_REPO)/build/flow/pimc_branch/pimc_branch_fast.lib
-PARTITION_GDS         ?= $(TOP_REPO)/build/flow/results/asap7/pimc_branch/base/6_final.gds
+PARTITION_GDS         ?= $(TOP_REPO)/build/flow/results/asap7/pimc_branch/eco/6_final.gds
 PARTITION_FILES        = $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 PARTITION_INSERTION   ?= $(shell awk '/timing_type : (min|max)_clock_tree_path/ { arc = 1 } \
                            arc && /cell_rise/ { getline; gsub(/[^0-9.]/, ""); sum += $$0; count++; arc = 0 } \

@@ -7,8 +7,8 @@ design  = "designs/pimc_branch.json"
 
 [files]
 synth = "build/flow/results/asap7/pimc_branch/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pimc_branch/base/6_final.odb"
-gds   = "build/flow/results/asap7/pimc_branch/base/6_final.gds"
+odb   = "build/flow/results/asap7/pimc_branch/eco/6_final.odb"
+gds   = "build/flow/results/asap7/pimc_branch/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
