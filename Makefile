@@ -120,10 +120,9 @@ scan-shift-branch:
 	SCAN_WORK=$(OWN_WORK)/scan taskset -c $(OWN_CPUS) tests/scan/run.sh pimc_branch $(BRANCH_FINAL).odb
 	SCAN_WORK=$(OWN_WORK)/scan taskset -c $(OWN_CPUS) tests/scan/trials.sh
 
-# The top's Icarus build takes about 10 GB, and its simulation ran past an
-# hour on a shared core, so its steps get two hours each
 scan-shift-top:
-	SCAN_WORK=$(OWN_WORK)/scan SCAN_TIMEOUT=7200 taskset -c $(OWN_CPUS) tests/scan/run.sh pimc_top $(TOP_FINAL).odb $(BRANCH_FINAL).odb
+	SCAN_WORK=$(OWN_WORK)/scan taskset -c $(OWN_CPUS) tests/scan/run.sh pimc_top $(TOP_FINAL).odb $(BRANCH_FINAL).odb
+	SCAN_WORK=$(OWN_WORK)/scan taskset -c $(OWN_CPUS) tests/scan/trials.sh pimc_top
 
 # One sta session for each mode and corner; a run counts only with its
 # verdict line. The trials then break one input each.

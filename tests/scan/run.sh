@@ -27,7 +27,13 @@ case $level in
   *)           fail "$usage" ;;
 esac
 
-for tool in python3 yosys iverilog vvp timeout; do
+simulator=${SCAN_SIM:-verilator}
+case $simulator in
+  icarus)    tools="iverilog vvp" ;;
+  verilator) tools="verilator make c++" ;;
+  *)         fail "SCAN_SIM is $simulator, not icarus or verilator" ;;
+esac
+for tool in python3 yosys timeout $tools; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
@@ -110,22 +116,67 @@ fi
 # Simulation
 # ---------------------------------------------------------------------------
 
-# Icarus, because Verilator's C++ build of a 90,000-cell netlist takes far
-# longer on one core than the whole Icarus run
 start=$(date +%s)
-timeout $limit iverilog -g2012 -o $work/sim.vvp -s scan_tb -I$work \
-  $cells $netlists tests/scan/scan_tb.sv > $work/iverilog.log 2>&1
-status=$?
-[ $status -eq 124 ] && fail "iverilog timed out after $limit s"
-[ $status -eq 0 ] && [ -s $work/sim.vvp ] || { grep -m 10 -i "error" $work/iverilog.log; fail "iverilog build"; }
+build() {
+  local log=$1
+  shift
+  timeout $limit "$@" > $log 2>&1
+  status=$?
+  [ $status -eq 124 ] && fail "$1 timed out after $limit s"
+  return 0
+}
+
+# Icarus
+if [ $simulator = icarus ]; then
+  build $work/iverilog.log iverilog -g2012 -o $work/sim.vvp -s scan_tb -I$work \
+    $cells $netlists tests/scan/scan_tb.sv
+  [ $status -eq 0 ] && [ -s $work/sim.vvp ] || { grep -m 10 -i "error" $work/iverilog.log; fail "iverilog build"; }
+  simulation="vvp -n $work/sim.vvp"
+fi
+
+# Verilator
+if [ $simulator = verilator ]; then
+  jobs=${SCAN_JOBS:-$(nproc)}
+  sources=""
+  for file in $netlists; do
+    python3 tests/scan/rename_instances.py $file ${file%.v}_verilator.v >> $work/rename.log 2>&1 \
+      || fail "instance names of $file"
+    sources="$sources ${file%.v}_verilator.v"
+  done
+
+  # At the top the partition is a hierarchical block, verilated and
+  # compiled once for its eight instances
+  hierarchy=""
+  if [ "$level" = pimc_top ]; then
+    printf '`verilator_config\nhier_block -module "pimc_branch"\n' > $work/hierarchy.vlt
+    hierarchy="--hierarchical $work/hierarchy.vlt"
+  fi
+
+  # Verilator runs without --build and make runs after it, because --build
+  # with more than one job verilates the hierarchical block twice at once
+  # into the same files
+  build $work/verilator.log verilator --cc --exe --main --timing $hierarchy --timescale 1ns/1ps \
+    -Wno-lint -Wno-style -Wno-UNOPTFLAT --build-jobs $jobs --output-split 20000 --output-split-cfuncs 2000 \
+    --top-module scan_tb -I$work --Mdir $work/verilator \
+    $cells $sources tests/scan/scan_tb.sv
+  [ $status -eq 0 ] || { grep -m 10 "%Error" $work/verilator.log; fail "verilator"; }
+  makefile=Vscan_tb.mk
+  [ -f $work/verilator/Vscan_tb_hier.mk ] && makefile=Vscan_tb_hier.mk
+
+  # The simulation takes seconds even unoptimized, so -O0 keeps the C++
+  # build short
+  build $work/make.log make -j $jobs -C $work/verilator -f $makefile OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+  [ $status -eq 0 ] && [ -x $work/verilator/Vscan_tb ] || { grep -m 10 -i "error" $work/make.log; fail "C++ build"; }
+  simulation=$work/verilator/Vscan_tb
+fi
 built=$(date +%s)
 
-timeout $limit vvp -n $work/sim.vvp +chains=$work/chains.txt +seed=${SCAN_SEED:-7} > $work/sim.log 2>&1
+timeout $limit $simulation +chains=$work/chains.txt +seed=${SCAN_SEED:-7} > $work/sim.log 2>&1
 status=$?
 done_at=$(date +%s)
-grep -v "\$finish called" $work/sim.log
+grep -vE "\$finish|^- " $work/sim.log
 [ $status -eq 124 ] && fail "simulation timed out after $limit s"
-echo "build $((built - start)) s, simulation $((done_at - built)) s"
+echo "$simulator build $((built - start)) s, simulation $((done_at - built)) s"
 if [ $traced -eq 1 ] && [ $status -eq 0 ] && grep -q "^SCAN PASS" $work/sim.log && ! grep -q "^ERROR" $work/sim.log; then
   echo "SCAN PASS $level"
   exit 0
