@@ -51,14 +51,15 @@ foreach inst [$block getInsts] {
 }
 
 # Setup by threshold voltage alone. A master swap marks its nets for the
-# global router, which crashes (in addDirtyNet) unless it holds routes, so
-# it is started in incremental mode; nothing is routed again afterwards.
+# global router, which crashes (in addDirtyNet) unless it holds routes, and
+# once started it strips the wires of those nets. So the resizer only
+# chooses the swaps here, and they are made on a fresh copy of the database.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(PIMC_ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
 # Every change must be a swap within one footprint
-set swapped 0
+set swaps [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} { error "ECO: new instance $name" }
@@ -69,18 +70,39 @@ foreach inst [$block getInsts] {
     error "ECO: $name changed from [$old getName] to [$new getName], another footprint"
   }
   puts "ECO swap $name [$old getName] -> [$new getName]"
-  incr swapped
+  dict set swaps $name [$new getName]
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO: instances were removed"
 }
-puts "ECO cells swapped: $swapped"
+puts "ECO cells swapped: [dict size $swaps]"
+
+# Signal nets with wires
+proc eco_routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr count }
+  }
+  return $count
+}
+
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_eco_in.odb
+set fresh_block [[$fresh getChip] getBlock]
+set routed [eco_routed_nets $fresh_block]
+dict for {name master} $swaps {
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+}
+if {[eco_routed_nets $fresh_block] != $routed} {
+  error "ECO: the swaps removed wires"
+}
+puts "ECO routed signal nets kept: $routed"
 
 # Extracted timing after, from the same wires: the resizer estimates the nets
 # of swapped cells, so their extracted values are read again
 read_spef $::env(RESULTS_DIR)/5_eco_in.spef
 eco_report "after"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+odb::write_db $fresh $::env(RESULTS_DIR)/5_route.odb
 file copy -force $::env(RESULTS_DIR)/5_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
 puts "ECO done"
