@@ -76,11 +76,13 @@ early-branch: ci-branch-place
 	signoff run signoff/pimc_branch.toml -j 4 --early $(BRANCH_GP_ODB) --out build/signoff/early-branch
 
 # CI has no routed partition, so the top is synthesized and judged with the
-# stand-in of the partition's outline
+# stand-in of the partition's outline. The stand-in's Liberty has no arcs,
+# so no Liberty is given and the partition's paths are not judged.
 early-top:
 	$(MAKE) top-synth PARTITION_VIEWS=standin
 	signoff run signoff/pimc_top.toml -j 4 --early $(TOP_SYNTH_V) --out build/signoff/early-top \
-	  -D branch_lef=$(TOP_WORK)/standin/pimc_branch_standin.lef
+	  -D branch_lef=$(TOP_WORK)/standin/pimc_branch_standin.lef -D branch_gds= \
+	  -D branch_slow= -D branch_typ= -D branch_fast=
 
 # Global placement leaves a few cells inside the SRAM keep-out until they
 # are legalized, so CI holds the floorplan database to the targets

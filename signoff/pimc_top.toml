@@ -7,7 +7,11 @@ design  = "design.json"
 
 # The partition's abstract; early runs in CI take the planned stand-in
 [vars]
-branch_lef = "build/flow/pimc_branch/pimc_branch.lef"
+branch_lef   = "build/flow/pimc_branch/pimc_branch.lef"
+branch_slow  = "build/flow/pimc_branch/pimc_branch_slow.lib"
+branch_typ   = "build/flow/pimc_branch/pimc_branch_typical.lib"
+branch_fast  = "build/flow/pimc_branch/pimc_branch_fast.lib"
+branch_gds   = "build/flow/results/asap7/pimc_branch/eco/6_final.gds"
 
 [files]
 synth = "build/top_flow/results/asap7/pimc_top/base/1_2_yosys.v"
@@ -41,6 +45,8 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "pimc_branch"
 lef  = "$branch_lef"
+gds  = "$branch_gds"
+lib  = { slow = "$branch_slow", typical = "$branch_typ", fast = "$branch_fast" }
 
 # ---------------------------------------------------------------------------
 # Power
