@@ -35,3 +35,7 @@ top_tree_views_1,pimc_top,cts,-112.4,-2.65,-66.9,,,,RTL 66bc767; partition tree 
 top_tree_views,pimc_top,place,-441.7,-35.6,,,,,RTL 08d0cbd; write mask as a chain of 30 BUFx3 per net
 top_tree_views,pimc_top,cts,-3.3,-0.0043,-13.7,,,,trunks per partition; ICGx4; macro-net clusters; HB cells free for hold; 7027 hold buffers
 top_tree_views,pimc_top,grt,,,,0,,,30 extra iterations; 1424709 um; 39:38
+branch_eco,pimc_branch,eco,15.2,0,10.4,0,0,9375.7,threshold-voltage ECO (160 swaps) on the routed database; full sign-off with --record; slack passes; routing check killed for memory; clocks open
+top_routed_views,pimc_top,place,-439.6,-34.5,,,,,RTL 2a33be8; routed partition views; ideal clocks before the tree
+top_routed_views,pimc_top,cts,-14.8,-0.117,-12.7,,,,1821 hold buffers; u_branch0 and u_branch1 90 and 104 ps late
+top_routed_views,pimc_top,grt,,,,0,,,29 extra iterations; 1440814 um; 40:30

@@ -11,8 +11,8 @@ pimc_branch,excepted_endpoints,0
 pimc_branch,exceptions,1
 pimc_branch,hold_slack_ns,0.010383
 pimc_branch,period_ns,1.01725
-pimc_branch,power_mw,28.7045
-pimc_branch,setup_slack_ns,-0.013492
+pimc_branch,power_mw,28.7077
+pimc_branch,setup_slack_ns,0.015173
 pimc_branch,synth_cells,68419
 pimc_branch,timed_endpoints,18838
 pimc_branch,wire_length_um,340267
