@@ -79,8 +79,10 @@ DRC violations                      0              0
 - clocks stayed open on the two clock pins of section 4.
 - routing did not finish. Its router (tile 17) was stopped by the kernel's
   out-of-memory killer (``openroad exited with -9``) while the top's
-  detailed route held 38 GB. A second try alone on one job was stopped the
-  same way.
+  detailed route held 38 GB. A second try on one job was stopped the same
+  way. Once the top's route had been stopped, ``signoff run --only routing
+  -j 8`` passed on the same database (all items but the stale pending row,
+  which is now removed), in 376 s.
 
 Every other check passed: lock, design, size, structure, lvs, equiv, grid,
 crossings, placement, coverage, electrical, parasitics, corners, macros,

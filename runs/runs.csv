@@ -39,3 +39,4 @@ branch_eco,pimc_branch,eco,15.2,0,10.4,0,0,9375.7,threshold-voltage ECO (160 swa
 top_routed_views,pimc_top,place,-439.6,-34.5,,,,,RTL 2a33be8; routed partition views; ideal clocks before the tree
 top_routed_views,pimc_top,cts,-14.8,-0.117,-12.7,,,,1821 hold buffers; u_branch0 and u_branch1 90 and 104 ps late
 top_routed_views,pimc_top,grt,,,,0,,,29 extra iterations; 1440814 um; 40:30
+top_routed_views,pimc_top,route,,,,,5381,,DRT stopped after 2 repair iterations (38297 initial, 6853, 5381); 42.6 GB peak on 10 threads; no routed database
