@@ -580,19 +580,24 @@ and 2r+1 east in row r. The regions are listed below.
 Region                             Width x height (um)
 =================================  =======================
 Partition                          202.176 x 102.06
-Spine                              72 x full height
+Spine                              90 x full height
 Channel, spine to partition column 8 wide
 Gap between partition rows         2
 West strip (port buffers)          6 wide
 East strip                         2 wide
 North and south strips             8 high
-Die                                500.364 x 430.38
+Die                                518.4 x 430.38
 =================================  =======================
 
 The pipelined top takes about 14,900 um2 of standard cells after placement
-repair, and a 72 um spine holds them at about 50% beside u_history and the
-two projection macros, over the 430 um height that the partitions set. At
-56 um the placer pushed a fifth of the cells out into the strips. The RX edge
+repair and 15,800 um2 after the tree's repair. A 72 um spine held them at
+about 50% on average beside u_history and the two projection macros, over
+the 430 um height that the partitions set, but the tree's repair filled
+10 um bins beside u_history to 97%, and the detailed route did not converge
+on pin access there. The spine is therefore 90 um, about 45% on average,
+with a placement density of 0.60 and one site of padding on each side of
+every cell. At 56 um the placer pushed a fifth of the cells out into the
+strips. The RX edge
 stations are fixed in the north and south strips at their own pins. During
 global placement only the spine and, in each channel, the middle half of
 each partition row stay open, so that spine logic stays in the spine and the

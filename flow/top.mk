@@ -59,11 +59,12 @@ TOP_ORFS = nice -n 5 taskset -c $(TOP_CPUS) $(MAKE) -j 1 --no-print-directory -f
 
 TOP_STAGES := synth floorplan place cts grt route final
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
+.PHONY: top-check top-synth top-floorplan top-place top-cts top-grt top-route top-final top-clean
 
 top-synth:     $(TOP_WORK)/synth.done
 top-floorplan: $(TOP_WORK)/floorplan.done
 top-place:     $(TOP_WORK)/place.done
+top-check:     $(TOP_WORK)/check.done
 top-cts:       $(TOP_WORK)/cts.done
 top-grt:       $(TOP_WORK)/grt.done
 top-route:     $(TOP_WORK)/route.done
@@ -168,7 +169,14 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/floorplan.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 	touch $@
 
-$(TOP_WORK)/cts.done: $(TOP_WORK)/cts.hash $(TOP_WORK)/place.done
+# The placed top against the floorplan and scan targets: port sides,
+# partition rows and orientations, plain channels, chains
+$(TOP_WORK)/check.done: $(TOP_WORK)/place.done $(TOP_REPO)/scripts/check_floorplan.tcl
+	CHECK_LEVEL=pimc_top CHECK_ODB=$(TOP_WORK)/results/asap7/pimc_top/base/3_place.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	  taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 1 $(TOP_REPO)/scripts/check_floorplan.tcl
+	touch $@
+
+$(TOP_WORK)/cts.done: $(TOP_WORK)/cts.hash $(TOP_WORK)/place.done | $(TOP_WORK)/check.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" clean_cts
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" do-cts
 	touch $@

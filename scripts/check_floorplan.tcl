@@ -303,26 +303,108 @@ if {$level eq "pimc_top"} {
   }
   pass "partition orientations and rows checked"
 
-  # Plain channels between a partition and its neighbour or macro
-  set widest 0
+  # Plain channels: the gaps between partition rows, measured, and the
+  # channel from each column to the spine, as the floorplan sets it. The
+  # spine itself holds logic and is no plain channel.
+  set widest_gap 0
   foreach inst $partitions {
     set box [$inst getBBox]
-    set nearest {}
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![[$other getMaster] isBlock]} {
+    foreach other $partitions {
+      set obox [$other getBBox]
+      if {$other eq $inst || [$obox xMin] >= [$box xMax] || [$obox xMax] <= [$box xMin]} {
         continue
       }
-      set obox [$other getBBox]
-      if {[$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
-        set gap [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
-        if {$gap >= 0 && ($nearest eq "" || $gap < $nearest)} {
-          set nearest $gap
+      set gap [expr {[$obox yMin] - [$box yMax]}]
+      if {$gap < 0} {
+        continue
+      }
+      set below 1
+      foreach third $partitions {
+        set tbox [$third getBBox]
+        if {$third ne $inst && $third ne $other && [$tbox xMin] < [$box xMax] && [$tbox xMax] > [$box xMin] \
+              && [$tbox yMin] >= [$box yMax] && [$tbox yMax] <= [$obox yMin]} {
+          set below 0
+        }
+      }
+      if {$below} {
+        set widest_gap [expr {max($widest_gap, $gap)}]
+        if {$gap > 10.0 * $dbu} {
+          fail "[$inst getName] and [$other getName] stand [um $gap] um apart, over 10 um"
         }
       }
     }
-    if {$nearest ne "" && $nearest > 10.0 * $dbu} {
-      fail "[$inst getName] stands [um $nearest] um from its nearest macro, over 10 um"
+  }
+  set channel [setting TOP_CHANNEL]
+  if {$channel eq "" || ![string is double $channel] || $channel > 10.0} {
+    fail "TOP_CHANNEL is '$channel', a plain channel of at most 10 um is planned"
+  } else {
+    pass "plain channels: rows [um $widest_gap] um apart, columns $channel um from the spine"
+  }
+
+  # Ports on their edges (specification 8.2): the CFR-to-DPD bus over the
+  # spine, each branch's RX bits (33b to 33b+32) over its own column, the
+  # rest on the west edge and nothing on the east edge
+  set west_x1 [$die xMin]
+  set east_x0 [$die xMax]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $centre_x} {
+      set west_x1 [expr {max($west_x1, [$box xMax])}]
+    } else {
+      set east_x0 [expr {min($east_x0, [$box xMin])}]
     }
+  }
+  set misplaced 0
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name  [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+      fail "port $name is not placed"
+      incr misplaced
+      continue
+    }
+    incr ports
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] == [$die yMax]} {
+      set edge north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set edge south
+    } elseif {[$box xMin] == [$die xMin]} {
+      set edge west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set edge east
+    } else {
+      set edge inside
+    }
+    set expected west
+    set span {}
+    if {[regexp {^cfr_dpd_(in|out)\[} $name -> dir]} {
+      set expected [expr {$dir eq "in" ? "north" : "south"}]
+      set span [list $west_x1 $east_x0 "over the spine"]
+    } elseif {[regexp {^rx_(in|out)\[(\d+)\]} $name -> dir bit]} {
+      set expected [expr {$dir eq "out" ? "north" : "south"}]
+      set branch [expr {$bit / 33}]
+      if {$branch % 2 == 0} {
+        set span [list [$die xMin] $west_x1 "over the west column (u_branch$branch)"]
+      } else {
+        set span [list $east_x0 [$die xMax] "over the east column (u_branch$branch)"]
+      }
+    }
+    if {$edge ne $expected} {
+      fail "port $name on the $edge edge, expected $expected"
+      incr misplaced
+    } elseif {[llength $span] && ($x < [lindex $span 0] || $x > [lindex $span 1])} {
+      fail "port $name at x [um $x], not [lindex $span 2]"
+      incr misplaced
+    }
+  }
+  if {!$misplaced} {
+    pass "$ports ports on their edges, CFR-to-DPD over the spine, RX over each branch's column"
   }
 }
 

@@ -65,13 +65,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1017
 # ---------------------------------------------------------------------------
 
 # Spine width from the cells beside the history and projection macros
-# (doc/spec.rst 8.2). The east strip keeps the east column inside the core.
+# (doc/spec.rst 8.2). At 72 um the cells after the tree's repair filled
+# 10 um bins to 97% beside u_history, and the detailed route did not
+# converge on M2 and M3 pin access (runs/top_routed_views.rst); 90 um holds
+# the spine at about 45%. The east strip keeps the east column inside the core.
 export TOP_WEST_STRIP  ?= 6
 export TOP_EAST_STRIP  ?= 2
 export TOP_EDGE_STRIP  ?= 8
 export TOP_CHANNEL     ?= 8
 export TOP_ROW_GAP     ?= 2
-export TOP_SPINE_WIDTH ?= 72
+export TOP_SPINE_WIDTH ?= 90
 export TOP_MACRO_HALO  ?= 2
 
 # Die rounded up to whole placement sites (0.054 x 0.27 um)
@@ -118,7 +121,12 @@ export FASTROUTE_TCL        = $(TOP_SCRIPTS)/top_fastroute.tcl
 # Placement
 # ---------------------------------------------------------------------------
 
-export PLACE_DENSITY        ?= 0.70
+# At 0.70 the placer packed spine bins to 80%, and the tree's repair to 97%.
+# One site of padding each side of every cell leaves room for the M2 pin
+# access that the detailed route missed there (runs/top_routed_views.rst).
+export PLACE_DENSITY        ?= 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS           = clk 32 8 reg_clk 40 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_stations.tcl
 export PRE_RESIZE_TCL        = $(TOP_SCRIPTS)/top_release.tcl

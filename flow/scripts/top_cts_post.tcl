@@ -353,6 +353,9 @@ estimate_parasitics -placement
 # multiplier depth. Hold repair runs to its end whatever the bound.
 repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+# One pass visits each endpoint once: with 7,066 endpoints short it ended
+# at -27.5 ps (TNS -2,038 ps) while its own TNS was still falling (RSZ-0064)
+repair_timing_helper -hold -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 source [file join [file dirname [info script]] top_off_macros.tcl]
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,10 @@ set pin_depth 0.5
 # Pins spread evenly over [low, high] along one edge, on the track grid,
 # in list order: west to east on the north and south edges, north to south
 # on the west edge
+# Pins keep place_pin's default status, FIRM. With -placed_status the flow's
+# I/O placement (3_2_place_iop), which runs whatever FOOTPRINT_TCL says,
+# moved every port: the west RX inputs went east of the spine, and
+# cfr_dpd_out went to the north edge.
 proc spread_pins {names layer edge low high} {
   global die_height track offset pin_depth
   set count [llength $names]
@@ -43,7 +47,7 @@ proc spread_pins {names layer edge low high} {
       }
     }
     place_pin -pin_name [lindex $names $index] -layer $layer -location $location \
-      -pin_size $size -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary
   }
 }
 
@@ -88,7 +92,7 @@ set south_half [concat reg_clk rst_n reg_rst_n scan_en test_mode \
 
 spread_pins $north_half M4 west [expr {$centre_y + 1}] [expr {$die_height - $edge_strip}]
 place_pin -pin_name clk -layer M4 -pin_size [list $pin_depth 0.024] -force_to_die_boundary \
-  -location [list 0 [expr {round(($centre_y - $offset) / $track) * $track + $offset}]] -placed_status
+  -location [list 0 [expr {round(($centre_y - $offset) / $track) * $track + $offset}]]
 spread_pins $south_half M4 west $edge_strip [expr {$centre_y - 1}]
 
 # Every port has a place, and the east edge none
