@@ -96,8 +96,27 @@ byte for byte those of run branch_route2, since the swapped cells lie on
 register-to-register paths inside the partition. The top's run on those
 views (runs/top_routed_views.rst) therefore stands for this database.
 
-4. Open
+4. Complete sign-off run
+========================
+
+``signoff run signoff/pimc_branch.toml -j 4 --record`` was run again on the
+same database, alone apart from the top's placement on other cores (cores 0
+to 4). It ended in SIGNOFF OPEN, with clocks the only open check::
+
+    SIGNOFF OPEN pimc_branch (not signed off): 26 passed; open: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The recorded figures are those of the table above: setup slack +15.2 ps at
+SS, hold slack +10.4 ps at FF, 28.708 mW, 18,838 timed endpoints. Routing
+passed within the run this time.
+
+5. Open
 =======
+
+The BUFx8 that drives the two far flops was tried in the SLVT flavour in an
+STA session at TT on the extracted parasitics (same footprint, no new
+wires): the slew fell only from 68.2 to 65.6 ps, since most of it comes from
+the 130 um wire.
 
 The clock-pin slew at TT on the two far flops behind the u_regs active gate
 (68.2 ps against 60) needs a buffer and new wires, which this stage cannot

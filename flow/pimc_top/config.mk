@@ -130,6 +130,9 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS           = clk 32 8 reg_clk 40 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_stations.tcl
 export PRE_RESIZE_TCL        = $(TOP_SCRIPTS)/top_release.tcl
+# West-edge port nets of at most this many sinks cross unrepeated
+# (top_crossing.tcl)
+export TOP_CROSSING_FANOUT   = 8
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 
@@ -166,6 +169,13 @@ export TOP_CLOCK_BUFFER_DELAY = 25
 export TOP_TRUNK_DELAY        = 20
 export TOP_TRUNK_SPACING      = 60
 export TOP_TRUNK_PS_PER_UM    = 0.45
+# Registers in the strips more than this many um outside the spine hang
+# behind a group buffer at the spine's end of their strip (top_cts_pre.tcl)
+# The tree builder leaves alone a net whose buffer is on its own list
+# (CTS-0105), so the group buffer, which also drives the root at the spine,
+# is of another master
+export TOP_GROUP_REACH        = 20
+export TOP_GROUP_BUFFER       = BUFx16f_ASAP7_75t_L
 # Clock gates after the tree
 export TOP_STRONG_GATE        = ICGx4_ASAP7_75t_L
 # Macro input nets: a chain of this many buffers or more is replaced by

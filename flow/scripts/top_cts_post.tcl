@@ -67,7 +67,7 @@ proc gate_of {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkgroup_* [$inst getName]]} {
       return $inst
     }
     if {![string match *BUF* [[$inst getMaster] getName]]} {
@@ -140,7 +140,7 @@ proc tree_nets {root} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set arrival [arrival_at "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[string match *BUF* [[$inst getMaster] getName]]} {
+      } elseif {[string match *BUF* [[$inst getMaster] getName]] && ![string match clkgroup_* [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -205,8 +205,13 @@ set groups [register_arrivals]
 set moves {}
 dict for {gate times} $groups {
   if {$gate eq "free"} continue
-  set iterm [[$block findInst $gate] findITerm CLK]
-  set delay [expr {[mean $times] - [arrival_at "$gate/CLK"]}]
+  # A strip group's buffer (top_cts_pre.tcl) hangs like a gate, by its A pin
+  set gate_inst [$block findInst $gate]
+  set iterm [$gate_inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$gate_inst findITerm A]
+  }
+  set delay [expr {[mean $times] - [arrival_at "$gate/[[$iterm getMTerm] getName]"]}]
   lappend moves [list $iterm [expr {$free_mean - $delay}]]
 }
 foreach entry $::pimc_sram_clocks {

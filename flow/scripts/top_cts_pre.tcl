@@ -32,3 +32,96 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $::pimc_sram_clocks] != 5 || [llength $::pimc_partition_clocks] != 8} {
   error "top_cts_pre: found [llength $::pimc_sram_clocks] SRAM and [llength $::pimc_partition_clocks] partition clock pins, expected 5 and 8"
 }
+
+# ---------------------------------------------------------------------------
+# Strip groups
+# ---------------------------------------------------------------------------
+
+# With the ports where the pin plan puts them, the TX input registers sit
+# in the north strip out to the west edge. The tree builder then spanned
+# the die, put its branch points over the partitions, and legalization
+# moved them up to 104 um into the channels and the west strip: registers
+# were clocked from 480 to 1,106 ps. Registers and gates of clk in a strip
+# or in the west strip, more than TOP_GROUP_REACH um outside the spine, now
+# hang behind a clock buffer of their own at the spine's end of their strip,
+# so that their subtree lies in the strip rows. top_cts_post.tcl hangs each
+# group buffer on the tree like a clock gate.
+source [file join [file dirname [info script]] top_floorplan.tcl]
+global spine_x0 spine_x1 edge_strip die_height west_strip dbu block
+set reach     $::env(TOP_GROUP_REACH)
+set clk_net   [[$block findBTerm clk] getNet]
+set group_buf [[ord::get_db] findMaster $::env(TOP_GROUP_BUFFER)]
+if {$group_buf eq "NULL"} {
+  error "top_cts_pre: no master $::env(TOP_GROUP_BUFFER)"
+}
+set members [dict create]
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  if {$y < $edge_strip} {
+    set strip south
+  } elseif {$y > $die_height - $edge_strip} {
+    set strip north
+  } elseif {$x < $west_strip} {
+    set strip [expr {$y > $die_height / 2.0 ? "north" : "south"}]
+  } else {
+    continue
+  }
+  if {$x < $spine_x0 - $reach} {
+    set side west
+  } elseif {$x > $spine_x1 + $reach} {
+    set side east
+  } else {
+    continue
+  }
+  dict lappend members "${strip}_$side" $iterm
+}
+dict for {group iterms} $members {
+  lassign [split $group _] strip side
+  set x [expr {$side eq "west" ? $spine_x0 - 2.0 * $::env(TOP_MACRO_HALO) : $spine_x1 + $::env(TOP_MACRO_HALO)}]
+  set y [expr {$strip eq "south" ? $edge_strip / 2.0 : $die_height - $edge_strip / 2.0}]
+  set buffer [odb::dbInst_create $block $group_buf "clkgroup_$group"]
+  $buffer setSourceType TIMING
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clkgroup_$group"]
+  $net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $clk_net
+  [$buffer findITerm Y] connect $net
+  puts "top_cts_pre: clkgroup_$group drives [llength $iterms] clock pins from [format "%.1f %.1f" $x $y]"
+}
+
+# ---------------------------------------------------------------------------
+# Root at the spine
+# ---------------------------------------------------------------------------
+
+# The clk port is at mid-height on the west edge, 210 um of partitions away
+# from the spine. Rooted at the port, the tree's first levels stood in the
+# row gap over the west column, where there are no rows, and legalization
+# threw them between the west strip and the channel. A root buffer at the
+# spine's west edge, at mid-height, now drives every pin of clk: the tree
+# is built below it, and the port's wire runs along the gap between rows 1
+# and 2, as the plan's trunk does.
+set root_net [odb::dbNet_create $block clk_spine]
+$root_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  set inst_name [[$iterm getInst] getName]
+  set pin_name  [[$iterm getMTerm] getName]
+  $iterm disconnect
+  [[$block findInst $inst_name] findITerm $pin_name] connect $root_net
+}
+set root [odb::dbInst_create $block $group_buf clkroot_spine]
+$root setSourceType TIMING
+$root setLocation [expr {round(($spine_x0 + 2.0) * $dbu)}] [expr {round($die_height / 2.0 * $dbu)}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $root_net
+puts "top_cts_pre: clkroot_spine drives [llength [$root_net getITerms]] pins of clk from [format "%.1f %.1f" [expr {$spine_x0 + 2.0}] [expr {$die_height / 2.0}]]"

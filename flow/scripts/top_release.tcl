@@ -27,3 +27,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "top_release: $released station cells movable, $removed placement blockages removed"
+
+# West-edge port buffers to their pins, crossing nets held unrepeated
+source [file join [file dirname [info script]] top_crossing.tcl]
