@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings and their coverage
 .. ---------------------------------------------------------------------------
 
-=========================
+==========================
 Dharwad-PIMC Design Review
-=========================
+==========================
 
 1 Scope
 =======
@@ -47,8 +47,8 @@ DR-06  Clock-gated banks miss their synchronous     Serious   The clock gate's e
 DR-07  With a reset tree of depth D, outputs carry  Serious   Equal depth to every leaf, output valids gated  Bench runs reset_clk and reset_both
        valids for D+1 cycles, stations released               by a synchronized reset, through bus without    (minimum length, every cycle of a slot)
        early pass samples into branches still in              reset, exact counts in the specification.
-       reset, and clearing the through bus cuts the
-       DPD path.
+       reset, and clearing the through bus cuts
+       the DPD path.
 DR-08  A write sampled just before reg_rst_n is     Serious   Reset states crossed both ways, reg_ack low     Bench runs reset_reg and reset_both
        never acknowledged, and a request held                 while either domain is in reset, requests       (each cycle of a transfer, access in the
        across a reset is taken twice.                         taken only after being seen low, minimum        first cycle after each reset)
@@ -57,15 +57,15 @@ DR-09  Delays that wrap read the word being         Serious   Staged index table
        written or the wrong sample, and entries               COMMIT, sums clamped to 1 to 255, reflection    maximum plus 1 at the TAPS in force)
        rewritten one by one mix two tables.                   delay clamped to 1 to 256 - TAPS, clamps
                                                               visible on read-back.
-DR-10  A flip after the sample boundary mixes two   Moderate  The bank select changes only when a            Bench run seed (flips landing at each
+DR-10  A flip after the sample boundary mixes two   Moderate  The bank select changes only when a             Bench run seed (flips landing at each
        coefficient sets in one projection.                    projection starts, at a sample whose index is   index 0 to 15 modulo 16) and assertions
                                                               a multiple of 16.                               in the projection array
-DR-11  The station count of 2,500 cells leaves out  Moderate  Stations budgeted at 4,800 cells.              First synthesis, cell count per unit
+DR-11  The station count of 2,500 cells leaves out  Moderate  Stations budgeted at 4,800 cells.               First synthesis, cell count per unit
        repeaters, and the spine total was wrong.                                                              (specification, section 10)
 DR-12  The partition closes at 54% only without     Moderate  First estimate of 130 x 65 um, re-derived from  Floorplan check after the first
        taps, ring and scan.                                   the first synthesis.                            synthesis
-DR-13  132 RX pins per edge over an 8 um channel    Moderate  rx_in and rx_out pins spread over each side's   Pin placement and the floorplan check
-       exceed its M5 track count.                             partition column, stations in the strips.
+DR-13  132 RX pins per edge over an 8 um channel    Moderate  rx_in and rx_out pins spread over each side's   Floorplan check of the placed top, run
+       exceed its M5 track count.                             partition column, stations in the strips.       top_plan_pins (the flow had moved them)
 DR-14  One scan port pair forces a 30,000-flop      Moderate  One scan_in and scan_out pair per chain,        Scan shift simulation (not built yet)
        chain across two clock domains.                        chains within one domain and level.
 =====  ===========================================  ========  ==============================================  =========================================

@@ -2,9 +2,9 @@
 .. spec.rst  Dharwad-PIMC specification
 .. ---------------------------------------------------------------------------
 
-==========================================
+==============================================
 Dharwad-PIMC Passive-Intermodulation Canceller
-==========================================
+==============================================
 
 1 Design
 ========

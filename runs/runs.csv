@@ -39,4 +39,10 @@ branch_eco,pimc_branch,eco,15.2,0,10.4,0,0,9375.7,threshold-voltage ECO (160 swa
 top_routed_views,pimc_top,place,-439.6,-34.5,,,,,RTL 2a33be8; routed partition views; ideal clocks before the tree
 top_routed_views,pimc_top,cts,-14.8,-0.117,-12.7,,,,1821 hold buffers; u_branch0 and u_branch1 90 and 104 ps late
 top_routed_views,pimc_top,grt,,,,0,,,29 extra iterations; 1440814 um; 40:30
-top_routed_views,pimc_top,route,,,,,5381,,DRT stopped after 2 repair iterations (38297 initial, 6853, 5381); 42.6 GB peak on 10 threads; no routed database
+top_routed_views,pimc_top,route,,,,,5381,,"DRT stopped after 2 repair iterations (38297 initial, 6853, 5381); 42.6 GB peak on 10 threads; no routed database"
+top_plan_pins_s7a,pimc_top,cts,-2.0,,-27.3,,,,90 um spine; ports moved by the flow's I/O placement; 3940 hold buffers
+top_plan_pins_s7a,pimc_top,grt,,,,0,,,24 extra iterations; 17:18; M2 29.9% M3 37.9%
+top_plan_pins_s7b,pimc_top,cts,,,-435.8,,,,ports of the pin plan; tree rooted at the west-edge clk port: registers 480 to 1106 ps; stopped in hold repair
+top_plan_pins_s7c,pimc_top,cts,-377.7,,-115.2,,,,root at the spine and strip groups: registers 507 to 570 ps; west-edge crossings repaired over the partitions
+top_plan_pins_s7d,pimc_top,cts,-646.3,-21.497,-122.8,,,,crossings held unrepeated; scan_out[7] -669 ps; stations of west branches east of the spine; GRT stopped
+top_plan_pins_s7e,pimc_top,cts,,,,,,,stations over their pins; repair stopped with ODB-0373 on a held crossing net

@@ -2,6 +2,7 @@
 # top_release.tcl  Stations and strips released before repair
 # ---------------------------------------------------------------------------
 
+global block
 set block [ord::get_db_block]
 
 # repair_design resizes fixed cells in place and leaves them overlapping,

@@ -108,9 +108,13 @@ proc place_near {inst target entries} {
   return [expr {abs($x + $width / 2 - $target)}]
 }
 
-# x of the port on a net, or empty
+# x of the port on a net, or empty. Supply, clock and high-fanout nets
+# (scan_en, test_mode, resets) do not count: the first pin of the VDD and
+# VSS ports, a bump anywhere on the die, had set the targets of cells with
+# no signal port, and the RX south stations of the west branches stood east
+# of the spine (u_rx_south6 at x 195 to 488 um, its pins at 10 to 56 um).
 proc port_x {net} {
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
     return ""
   }
   foreach bterm [$net getBTerms] {
