@@ -604,6 +604,12 @@ each partition row stay open, so that spine logic stays in the spine and the
 row stations can sit beside their partitions' pins. The die above is rounded up to whole sites, with a
 2 um east strip that keeps the east column inside the core.
 
+The west-edge ports reach the spine across the west partition column,
+210 um without rows. Each of them has a buffer in the west strip at its pin
+and a second one in the west channel at the same height. The net between
+the two is a straight M6 wire over the partitions, which repair leaves as
+it is, so that no repeater is put where it cannot stand.
+
 Top pins are placed as listed below. The east edge abuts the observation
 receiver and has no pins.
 
@@ -626,15 +632,23 @@ top's own rows. The static IR-drop budget is 2.0% for the top and 1.0% for
 the partition. The top's analysis takes each partition's own power as its
 load.
 
-The clk pin is at the middle of the west edge. The tree builder makes the
-top's register tree from it. Each partition's clk pin then gets a BUFx12 of
-its own beside the pin, fed by a trunk of its own: a BUFx12 beside a tree
-net and a repeater every 60 um along the way. The tree net is the one whose
-arrival plus the trunk's delay puts the partition's registers, at the
-insertion delay that its timing view gives, at the mean arrival of the top's
-free registers. Each clock gate and SRAM clock pin moves to the tree net
-that puts its registers at that mean too. Every clock gate at the top is an
-ICGx4. The SRAM clock pins hang on the register tree.
+The clk pin is at the middle of the west edge. Its wire runs along the gap
+between partition rows 1 and 2 to a root buffer at the spine's west edge,
+and the tree builder makes the top's register tree below that buffer.
+Registers in the north and south strips more than 20 um outside the spine
+are grouped by 50 um of strip, each group behind a BUFx16f at its centre
+whose subtree is built on a clock of its own. Each partition's clk pin gets
+a BUFx12 beside the pin. Each group buffer and each partition buffer is fed
+by a trunk of its own: a BUFx12 beside a tree net and a repeater every
+60 um, first along the spine or channel and then along the strip. The tree
+net is the one whose arrival plus the trunk's delay puts the registers
+behind the trunk (a partition's at the insertion delay that its timing view
+gives) at the mean arrival of the top's free registers. A trunk that misses
+that mean by more than 10 ps is built again from the delay it showed, at
+most three times, and keeps its best build. Each clock gate and SRAM clock
+pin moves to the tree net that puts its registers at that mean too. Every
+clock gate at the top is an ICGx4. The SRAM clock pins hang on the register
+tree.
 
 9 Scan
 ======

@@ -115,7 +115,8 @@ $(TOP_WORK)/floorplan.hash: $(TOP_WORK)/synth.hash FORCE
 
 $(TOP_WORK)/place.hash: $(TOP_WORK)/floorplan.hash FORCE
 	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_place.tcl $(TOP_SCRIPTS)/top_check.tcl \
-	  $(TOP_SCRIPTS)/top_stations.tcl $(TOP_SCRIPTS)/top_release.tcl $(TOP_SCRIPTS)/top_crossing.tcl \
+	  $(TOP_SCRIPTS)/top_stations.tcl $(TOP_SCRIPTS)/top_ports.tcl $(TOP_SCRIPTS)/top_release.tcl \
+	  $(TOP_SCRIPTS)/top_crossing.tcl \
 	  $(TOP_SCRIPTS)/top_off_macros.tcl $(TOP_SCRIPTS)/scan_stitch.tcl; \
 	  $(call top_section,Placement))
 

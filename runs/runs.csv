@@ -46,3 +46,8 @@ top_plan_pins_s7b,pimc_top,cts,,,-435.8,,,,ports of the pin plan; tree rooted at
 top_plan_pins_s7c,pimc_top,cts,-377.7,,-115.2,,,,root at the spine and strip groups: registers 507 to 570 ps; west-edge crossings repaired over the partitions
 top_plan_pins_s7d,pimc_top,cts,-646.3,-21.497,-122.8,,,,crossings held unrepeated; scan_out[7] -669 ps; stations of west branches east of the spine; GRT stopped
 top_plan_pins_s7e,pimc_top,cts,,,,,,,stations over their pins; repair stopped with ODB-0373 on a held crossing net
+top_crossings_standin_place,pimc_top,place,-440.9,,,,,,stand-in partition; west-edge crossing pairs before global placement; txref_in +193.2 ps and scan_out +309.0 ps at placement
+top_crossings_standin_groups,pimc_top,cts,,,,,,,stand-in; 50 um strip groups as sinks of the main tree: free registers' mean 633 ps; rejected
+top_crossings_standin_clocks,pimc_top,cts,,,,,,,stand-in; group nets as clocks of their own: subtrees 53 to 56 ps; trunk misses to 75 ps
+top_crossings_standin_trunks,pimc_top,cts,,,,,,,stand-in; trunks rebuilt from their own delay: groups within 28 ps; partitions to 57 ps
+top_crossings,pimc_top,cts,-126.8,-2.164,-2.3,,,,routed partition views; crossing pairs; strip groups within -30.5 to +20.0 ps; branches 1 4 7 late by 67 to 76 ps

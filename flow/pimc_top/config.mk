@@ -129,10 +129,12 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SCAN_CHAINS           = clk 32 8 reg_clk 40 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_stations.tcl
+# Ports are buffered in the hook before global placement, where the
+# west-edge crossings are fixed (top_ports.tcl, top_crossing.tcl)
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/top_ports.tcl
+export TOP_CROSSING_BUFFER   = BUFx12f_ASAP7_75t_L
 export PRE_RESIZE_TCL        = $(TOP_SCRIPTS)/top_release.tcl
-# West-edge port nets of at most this many sinks cross unrepeated
-# (top_crossing.tcl)
-export TOP_CROSSING_FANOUT   = 8
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place.tcl
 
@@ -144,6 +146,9 @@ export GPL_TIMING_DRIVEN     = 0
 export HOLD_SLACK_MARGIN     = 10
 export TNS_END_PERCENT       = 10
 export SKIP_LAST_GASP        = 1
+# Removing a crossing buffer would join its pins to the held net between
+# the west strip and the channel (top_crossing.tcl)
+export SKIP_BUFFER_REMOVAL   = 1
 
 # At 100,000 cells each stage's metrics report takes minutes, and the
 # hooks report the slack themselves
@@ -154,8 +159,9 @@ export SKIP_REPORT_METRICS   = 1
 # ---------------------------------------------------------------------------
 
 # The SRAM and partition clock pins come off before the tree. After it,
-# each clock gate, SRAM and partition clock pin moves to the tree net whose
-# arrival puts its registers at the free registers' mean (top_cts_post.tcl).
+# each clock gate and SRAM clock pin moves to the tree net whose arrival
+# puts its registers at the free registers' mean, and each partition and
+# strip group gets a trunk from the tree to the same end (top_cts_post.tcl).
 export PRE_CTS_TCL            = $(TOP_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -169,12 +175,19 @@ export TOP_CLOCK_BUFFER_DELAY = 25
 export TOP_TRUNK_DELAY        = 20
 export TOP_TRUNK_SPACING      = 60
 export TOP_TRUNK_PS_PER_UM    = 0.45
+# A trunk whose registers miss the free registers' mean by more than this
+# (ps) is built again with the delay per um that it showed, at most
+# TOP_TRUNK_ROUNDS times
+export TOP_TRUNK_TOLERANCE    = 10
+export TOP_TRUNK_ROUNDS       = 3
 # Registers in the strips more than this many um outside the spine hang
-# behind a group buffer at the spine's end of their strip (top_cts_pre.tcl)
+# behind group buffers, one for every TOP_GROUP_SPAN um of strip, each fed
+# by a trunk from the tree (top_cts_pre.tcl, top_cts_post.tcl)
 # The tree builder leaves alone a net whose buffer is on its own list
-# (CTS-0105), so the group buffer, which also drives the root at the spine,
-# is of another master
+# (CTS-0105), so the group buffers and the root buffer at the spine are of
+# another master
 export TOP_GROUP_REACH        = 20
+export TOP_GROUP_SPAN         = 50
 export TOP_GROUP_BUFFER       = BUFx16f_ASAP7_75t_L
 # Clock gates after the tree
 export TOP_STRONG_GATE        = ICGx4_ASAP7_75t_L

@@ -2,65 +2,124 @@
 # top_crossing.tcl  West-edge port nets across the west partition column
 # ---------------------------------------------------------------------------
 
-# The west-edge ports (TX reference, register port, resets, scan) reach the
-# spine across the west column, 210 um of partitions with no rows. Repair
-# put its repeaters on those nets over the partitions, and legalization
-# threw them into the channel or the west strip: txref_in reached its
-# register 950 ps after the port (setup -362.8 ps after the tree). Each
-# port's buffer now stands in the west strip at its pin, and a crossing net
-# of at most TOP_CROSSING_FANOUT sinks is marked dont_touch, so that it
-# crosses unrepeated on M6 and M7. Repair may still size the buffer, and
-# high-fanout nets (scan_en, test_mode) keep their repair tree.
+# The west-edge ports reach the spine across 210 um of partitions, which
+# have no rows. Repair put repeaters over the partitions and legalization
+# threw them up to 104 um away (setup -362.8 ps on txref_in), and a held
+# net that ended on ordinary cells broke the resizer (ODB-0373) when it
+# rebuffered a sink. Each port therefore gets a fixed pair of buffers: one
+# in the west strip at its pin, one in the channel beside the spine at the
+# same height. The net between them is a straight 210 um M6 wire and is
+# dont_touch, so repair works only on either side. The buffers themselves
+# may be sized: repair_design stops (RSZ-3006) on a net with a dont_touch
+# load, so only buffer removal is left out of the top's repair.
 source [file join [file dirname [info script]] top_floorplan.tcl]
-global block dbu west_strip
-set clocks {clk reg_clk}
-set moved 0
-set held  0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $clocks} continue
-  set bpins [$bterm getBPins]
-  if {![llength $bpins]} continue
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  if {[$box xMin] != [[$block getDieArea] xMin]} continue
-  set port_net [$bterm getNet]
-  if {$port_net eq "NULL"} continue
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+global block dbu west_strip channel_x0 channel crossing_master
 
-  # The port buffer: the one cell on the port's net
-  set iterms [$port_net getITerms]
-  if {[llength $iterms] != 1 && ![string match scan_* $name]} {
-    error "top_crossing: port $name has [llength $iterms] cell pins on its net, expected its buffer"
-  }
-  set buffer [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    # Scan ports, stitched after port buffering, reach their flop directly
-    if {[string match scan_* $name]} {
-      $port_net setDoNotTouch 1
-      incr held
-      continue
-    }
-    error "top_crossing: port $name is buffered by [[$buffer getMaster] getName]"
-  }
-  set other ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $port_net} {
-      set other [$iterm getNet]
+set crossing_master [[ord::get_db] findMaster $::env(TOP_CROSSING_BUFFER)]
+if {$crossing_master eq "NULL"} {
+  error "top_crossing: no master $::env(TOP_CROSSING_BUFFER)"
+}
+
+# West-edge signal ports, clocks aside
+proc west_ports {} {
+  global block
+  set found {}
+  set west [[$block getDieArea] xMin]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk reg_clk}} continue
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} continue
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {[$box xMin] == $west} {
+      lappend found $bterm
     }
   }
-  if {$other eq ""} {
-    error "top_crossing: port buffer [$buffer getName] of $name drives nothing"
-  }
-  set x [expr {round(($west_strip / 2.0) * $dbu) - [[$buffer getMaster] getWidth] / 2}]
-  $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  incr moved
-  if {[llength [$other getITerms]] - 1 <= $::env(TOP_CROSSING_FANOUT)} {
-    $other setDoNotTouch 1
-    incr held
-  }
+  return $found
 }
-if {$moved == 0} {
-  error "top_crossing: no west-edge port buffer found"
+
+proc crossing_cell {name x y} {
+  global block dbu crossing_master
+  set inst [odb::dbInst_create $block $crossing_master $name]
+  $inst setSourceType TIMING
+  $inst setLocation [expr {round($x * $dbu) - [$crossing_master getWidth] / 2}] \
+                    [expr {round($y * $dbu) - [$crossing_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
-puts "top_crossing: $moved port buffers in the west strip, $held crossing nets dont_touch"
+
+# The held net on one of a cell's pins, or empty
+proc crossing_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      return $net
+    }
+  }
+  return ""
+}
+
+# The port's own buffer, or a new one between the port and its net
+proc port_buffer {bterm name} {
+  global block crossing_master
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[llength [$net getITerms]] == 1 && [string match BUF* [[$inst getMaster] getName]] &&
+        [$iterm isInputSignal] == $input} {
+      $inst swapMaster $crossing_master
+      return $inst
+    }
+  }
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm connect $port_net
+  set buffer [crossing_cell "${name}_port" 0 0]
+  if {$input} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  return $buffer
+}
+
+# Strip buffer at the pin, channel buffer at the same height, held net
+# between them. A port whose net has no other pin is left alone.
+proc plan_crossing {bterm} {
+  global block dbu west_strip channel_x0 channel
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    return 0
+  }
+  set name  [regsub -all {[][]} [$bterm getName] _]
+  set name  [string trimright $name _]
+  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+  set strip_cell [port_buffer $bterm $name]
+  $strip_cell setPlacementStatus PLACED
+  set strip_x [expr {([[$block getCoreArea] xMin] / double($dbu) + $west_strip - $::env(TOP_MACRO_HALO)) / 2.0}]
+  $strip_cell setLocation [expr {round($strip_x * $dbu) - [[$strip_cell getMaster] getWidth] / 2}] \
+                          [expr {round($pin_y * $dbu) - [[$strip_cell getMaster] getHeight] / 2}]
+
+  set channel_cell [crossing_cell "crossing_$name" [expr {$channel_x0(0) + $channel / 2.0}] $pin_y]
+  set held [odb::dbNet_create $block "crossing_$name"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set far [[$strip_cell findITerm Y] getNet]
+    [$strip_cell findITerm Y] disconnect
+    [$strip_cell findITerm Y] connect $held
+    [$channel_cell findITerm A] connect $held
+    [$channel_cell findITerm Y] connect $far
+  } else {
+    set near [[$strip_cell findITerm A] getNet]
+    [$strip_cell findITerm A] disconnect
+    [$strip_cell findITerm A] connect $held
+    [$channel_cell findITerm Y] connect $held
+    [$channel_cell findITerm A] connect $near
+  }
+  $strip_cell setPlacementStatus FIRM
+  $channel_cell setPlacementStatus FIRM
+  $held setDoNotTouch 1
+  return 1
+}

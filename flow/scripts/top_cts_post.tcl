@@ -50,6 +50,7 @@ estimate_parasitics -placement
 # Clock arrival at a pin at the slow corner in ps, midway between early and
 # late, from the same measure that the SDC's port budgets use
 proc arrival_at {pin_name} {
+  sta::worst_slack_cmd max
   set pin [sta::find_pin $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times clk slow]} {
@@ -140,7 +141,7 @@ proc tree_nets {root} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set arrival [arrival_at "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[string match *BUF* [[$inst getMaster] getName]] && ![string match clkgroup_* [$inst getName]]} {
+      } elseif {[string match *BUF* [[$inst getMaster] getName]] && ![regexp {^(clkgroup_|clktrunk_|clkbuf_u_branch)} [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -197,21 +198,38 @@ proc hang_at {iterm target nets {weight 0.5}} {
 
 # The free registers' mean arrival is the target. Each clock gate moves up
 # the tree by its own delay to its registers, each partition by its
-# insertion delay, and each SRAM goes where a register would be.
-set free_mean [report_arrivals "as built"]
-set nets      [tree_nets [$block findNet clk]]
+# insertion delay, and each SRAM goes where a register would be. Strip
+# groups and partitions are reached through trunks (below).
+global nets clock_buffer trunk_parts groups
+set free_mean   [report_arrivals "as built"]
+set nets        [tree_nets [$block findNet clk]]
+set trunk_parts [dict create]
+
+# Each strip group's subtree is measured on its own clock, which then goes
+# (top_cts_pre.tcl). Hung on the root net for the measure instead, the
+# groups' wires made every register 57 ps later than without them.
+set moves  {}
+set trunks {}
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach group $::pimc_clock_groups {
+  set times {}
+  dict for {pin corners} [dict get $latencies $group] {
+    if {[dict exists $corners slow]} {
+      lappend times [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  delete_clock [get_clocks $group]
+  puts [format "top_cts_post: %s subtree %.1f ps to %d clock pins" $group [mean $times] [llength $times]]
+  lappend trunks [list [string range $group 9 end] [$block findInst $group] \
+    [expr {$free_mean - [mean $times] - $::env(TOP_CLOCK_BUFFER_DELAY)}]]
+}
 
 set groups [register_arrivals]
-set moves {}
 dict for {gate times} $groups {
   if {$gate eq "free"} continue
-  # A strip group's buffer (top_cts_pre.tcl) hangs like a gate, by its A pin
   set gate_inst [$block findInst $gate]
   set iterm [$gate_inst findITerm CLK]
-  if {$iterm eq "NULL"} {
-    set iterm [$gate_inst findITerm A]
-  }
-  set delay [expr {[mean $times] - [arrival_at "$gate/[[$iterm getMTerm] getName]"]}]
+  set delay [expr {[mean $times] - [arrival_at "$gate/CLK"]}]
   lappend moves [list $iterm [expr {$free_mean - $delay}]]
 }
 foreach entry $::pimc_sram_clocks {
@@ -221,11 +239,9 @@ foreach entry $::pimc_sram_clocks {
 
 # A partition's clk pin takes 10.8 fF, and four of them on one high net
 # with up to 166 um of wire each made that net 290 ps late. Each partition
-# therefore gets a clock buffer of its own beside its pin, which hangs on the
-# tree a buffer's delay earlier.
+# therefore gets a clock buffer of its own beside its pin.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set core         [$block getCoreArea]
-set trunks       {}
 foreach entry $::pimc_partition_clocks {
   lassign $entry inst_name pin_name
   set partition [$block findInst $inst_name]
@@ -244,30 +260,26 @@ foreach entry $::pimc_partition_clocks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  lappend trunks [list $inst_name $buffer [expr {$free_mean - $::env(PARTITION_INSERTION) - $::env(TOP_CLOCK_BUFFER_DELAY)}]]
+}
+# ---------------------------------------------------------------------------
+# Trunks
+# ---------------------------------------------------------------------------
 
-  # Hung straight on an early tree net, four partitions' buffers put up to
-  # 164 um of wire each on two root nets, which made those nets and every
-  # partition on them 90 to 190 ps late. A trunk buffer of its own drives
-  # each partition's wire from beside the tree net's nearest pin.
-  set trunk [odb::dbInst_create $block $clock_buffer "clktrunk_${inst_name}"]
-  $trunk setSourceType TIMING
-  set trunk_net [odb::dbNet_create $block "clktrunk_${inst_name}"]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm Y] connect $trunk_net
-  [$buffer findITerm A] connect $trunk_net
-  lappend trunks [list $trunk [expr {$free_mean - $::env(PARTITION_INSERTION) \
-    - $::env(TOP_CLOCK_BUFFER_DELAY) - $::env(TOP_TRUNK_DELAY)}]]
-}
-foreach move $moves {
-  puts "top_cts_post: [hang_at {*}$move $nets]"
-}
-# The trunk's wire gets a repeater every TOP_TRUNK_SPACING um, first along
-# x and then along y. Unrepeated, 243 um of it took about 130 ps more than
-# the trunk buffer's own delay. The net is chosen so that its arrival plus
-# the trunk's delay, TOP_TRUNK_PS_PER_UM a um, meets the target.
-proc trunk_cost {net_entry x y target} {
+# Hung straight on an early tree net, four partitions' buffers put up to
+# 164 um of wire each on two root nets, which made those nets and every
+# partition on them 90 to 190 ps late. A trunk buffer beside the tree net's
+# nearest pin therefore drives each partition's or strip group's buffer,
+# with a repeater every TOP_TRUNK_SPACING um, first along y (the spine and
+# the channels) and then along x (the strips). The net is chosen so that
+# its arrival and the trunk's delay meet the target at the driven buffer's
+# input. The first build takes the trunk buffer's delay and a delay per um;
+# a rebuild starts from the delay that the trunk showed and adds the delay
+# per um only for the change in length.
+proc trunk_cost {net_entry x y target model} {
   global dbu
   lassign $net_entry net arrival points
+  lassign $model base_um base_delay
   set distance 1e30
   set nearest {}
   foreach point $points {
@@ -279,7 +291,8 @@ proc trunk_cost {net_entry x y target} {
     }
   }
   set um [expr {$distance / double($dbu)}]
-  return [list [expr {abs($arrival + $::env(TOP_TRUNK_PS_PER_UM) * $um - $target)}] $nearest $um $arrival]
+  set reached [expr {$arrival + $base_delay + $::env(TOP_TRUNK_PS_PER_UM) * ($um - $base_um)}]
+  return [list [expr {abs($reached - $target)}] $nearest $um $arrival]
 }
 
 proc place_buffer {inst x y} {
@@ -292,53 +305,144 @@ proc place_buffer {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-foreach entry $trunks {
-  lassign $entry trunk target
-  set name   [string range [$trunk getName] 9 end]
-  set pin_buffer [$block findInst clkbuf_$name]
-  lassign [$pin_buffer getLocation] bx by
+# Trunk of one partition or group, rebuilt from scratch on each call, from
+# the given tree net or else from the best one by the model. Returns the
+# tree net, its arrival and the trunk's length in um.
+proc build_trunk {name driven target model {forced ""}} {
+  global block nets clock_buffer dbu trunk_parts
+  if {[dict exists $trunk_parts $name]} {
+    lassign [dict get $trunk_parts $name] old_insts old_nets
+    foreach inst $old_insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $old_nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  set input [$driven findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [$driven getLocation] bx by
 
   set best ""
   foreach net_entry $nets {
-    set cost [trunk_cost $net_entry $bx $by $target]
+    if {$forced ne "" && [lindex $net_entry 0] ne $forced} continue
+    set cost [trunk_cost $net_entry $bx $by $target $model]
     if {$best eq "" || [lindex $cost 0] < [lindex $best 1]} {
       set best [list [lindex $net_entry 0] {*}$cost]
     }
   }
   lassign $best net cost nearest um arrival
   lassign $nearest tx ty
+  set trunk [odb::dbInst_create $block $clock_buffer "clktrunk_${name}"]
+  $trunk setSourceType TIMING
   place_buffer $trunk $tx $ty
   [$trunk findITerm A] connect $net
+  set trunk_net [odb::dbNet_create $block "clktrunk_${name}"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm Y] connect $trunk_net
+  set parts_insts [list $trunk]
+  set parts_nets  [list $trunk_net]
 
-  # Repeaters from the trunk buffer towards the partition's buffer
   set step  [expr {$::env(TOP_TRUNK_SPACING) * $dbu}]
   set count [expr {int(floor((abs($bx - $tx) + abs($by - $ty)) / double($step)))}]
-  set driver $trunk
-  set walked 0.0
+  set dy    [expr {abs($by - $ty)}]
+  set driver_net $trunk_net
   for {set k 1} {$k <= $count} {incr k} {
     set walked [expr {$k * $step}]
-    set dx [expr {abs($bx - $tx)}]
-    if {$walked <= $dx} {
-      set rx [expr {$tx + ($bx > $tx ? 1 : -1) * $walked}]
-      set ry $ty
+    if {$walked <= $dy} {
+      set rx $tx
+      set ry [expr {$ty + ($by > $ty ? 1 : -1) * $walked}]
     } else {
-      set rx $bx
-      set ry [expr {$ty + ($by > $ty ? 1 : -1) * ($walked - $dx)}]
+      set rx [expr {$tx + ($bx > $tx ? 1 : -1) * ($walked - $dy)}]
+      set ry $by
     }
     set repeater [odb::dbInst_create $block $clock_buffer "clktrunk_${name}_$k"]
     $repeater setSourceType TIMING
     place_buffer $repeater $rx $ry
-    set out [[$driver findITerm Y] getNet]
     set next [odb::dbNet_create $block "clktrunk_${name}_$k"]
     $next setSigType CLOCK
-    [$pin_buffer findITerm A] disconnect
-    [$repeater findITerm A] connect $out
+    [$repeater findITerm A] connect $driver_net
     [$repeater findITerm Y] connect $next
-    [$pin_buffer findITerm A] connect $next
-    set driver $repeater
+    lappend parts_insts $repeater
+    lappend parts_nets $next
+    set driver_net $next
   }
+  $input connect $driver_net
+  dict set trunk_parts $name [list $parts_insts $parts_nets]
   puts [format "top_cts_post: clktrunk_%s/A on %s, %.1f ps + %.1f um for %.1f, %d repeaters" \
     $name [$net getName] $arrival $um $target $count]
+  return [list $net $arrival $um]
+}
+
+set built {}
+foreach entry $trunks {
+  lassign $entry name driven target
+  dict set built $name [build_trunk $name $driven $target [list 0.0 $::env(TOP_TRUNK_DELAY)]]
+}
+
+# A trunk whose registers miss the free registers' mean by more than
+# TOP_TRUNK_TOLERANCE ps is built again, up to TOP_TRUNK_ROUNDS times, for
+# an input arrival moved by that miss. Each trunk ends as its best build.
+proc trunk_miss {name free_mean} {
+  global groups
+  if {[dict exists $groups "clkgroup_$name"]} {
+    return [expr {[mean [dict get $groups "clkgroup_$name"]] - $free_mean}]
+  }
+  return [expr {[arrival_at "$name/clk"] + $::env(PARTITION_INSERTION) - $free_mean}]
+}
+
+set best_build {}
+for {set round 1} {$round <= $::env(TOP_TRUNK_ROUNDS) + 1} {incr round} {
+  estimate_parasitics -placement
+  set groups [register_arrivals]
+  set free_now [mean [dict get $groups free]]
+  set nets [tree_nets [$block findNet clk]]
+  set rebuilt 0
+  set worst 0.0
+  set next_trunks {}
+  foreach entry $trunks {
+    lassign $entry name driven target
+    lassign [dict get $built $name] net arrival um
+    set miss    [trunk_miss $name $free_now]
+    set reached [arrival_at "[$driven getName]/A"]
+    set worst   [expr {max($worst, abs($miss))}]
+    if {![dict exists $best_build $name] || abs($miss) < [lindex [dict get $best_build $name] 0]} {
+      dict set best_build $name [list [expr {abs($miss)}] [$net getName] $target]
+    }
+    puts [format "top_cts_post: round %d, %s input at %.1f ps, %+.1f ps from the free registers' mean %.1f" \
+      $round [$driven getName] $reached $miss $free_now]
+    set target [expr {$reached - $miss}]
+    lappend next_trunks [list $name $driven $target]
+    if {abs($miss) <= $::env(TOP_TRUNK_TOLERANCE) || $round > $::env(TOP_TRUNK_ROUNDS)} continue
+    dict set built $name [build_trunk $name $driven $target [list $um [expr {$reached - $arrival}]]]
+    incr rebuilt
+  }
+  set trunks $next_trunks
+  puts [format "top_cts_post: round %d, worst trunk miss %.1f ps, %d trunks built again" $round $worst $rebuilt]
+  if {$rebuilt == 0} break
+}
+
+# Trunks whose last build was not their best go back to the best one
+set restored 0
+foreach entry $trunks {
+  lassign $entry name driven target
+  lassign [dict get $best_build $name] best_miss best_net best_target
+  if {$best_net eq [[lindex [dict get $built $name] 0] getName]} continue
+  build_trunk $name $driven $best_target [list 0.0 $::env(TOP_TRUNK_DELAY)] [$block findNet $best_net]
+  incr restored
+}
+puts "top_cts_post: $restored trunks back to their best build"
+
+# Gates and SRAM clock pins last, on the arrivals with the trunks in place,
+# their targets moved with the free registers' mean
+estimate_parasitics -placement
+set nets [tree_nets [$block findNet clk]]
+set shift [expr {[mean [dict get [register_arrivals] free]] - $free_mean}]
+foreach move $moves {
+  lassign $move iterm target
+  puts "top_cts_post: [hang_at $iterm [expr {$target + $shift}] $nets]"
 }
 
 estimate_parasitics -placement

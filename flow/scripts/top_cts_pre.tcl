@@ -43,12 +43,18 @@ if {[llength $::pimc_sram_clocks] != 5 || [llength $::pimc_partition_clocks] != 
 # moved them up to 104 um into the channels and the west strip: registers
 # were clocked from 480 to 1,106 ps. Registers and gates of clk in a strip
 # or in the west strip, more than TOP_GROUP_REACH um outside the spine, now
-# hang behind a clock buffer of their own at the spine's end of their strip,
-# so that their subtree lies in the strip rows. top_cts_post.tcl hangs each
-# group buffer on the tree like a clock gate.
+# hang behind clock buffers of their own, so that their subtrees lie in the
+# strip rows. One group buffer for a whole strip side put two 115 ps levels
+# along 200 um of strip, so each group spans at most TOP_GROUP_SPAN um of
+# its strip, with its buffer at the group's centre. As sinks of the main
+# tree, those buffers spread it over the die (free registers' mean 633 ps
+# against 530), so each group net is a clock of its own while the trees are
+# built, with its buffer's input open. top_cts_post.tcl removes those
+# clocks and drives each group buffer through a repeated trunk.
 source [file join [file dirname [info script]] top_floorplan.tcl]
 global spine_x0 spine_x1 edge_strip die_height west_strip dbu block
 set reach     $::env(TOP_GROUP_REACH)
+set span      $::env(TOP_GROUP_SPAN)
 set clk_net   [[$block findBTerm clk] getNet]
 set group_buf [[ord::get_db] findMaster $::env(TOP_GROUP_BUFFER)]
 if {$group_buf eq "NULL"} {
@@ -73,30 +79,43 @@ foreach iterm [$clk_net getITerms] {
   }
   if {$x < $spine_x0 - $reach} {
     set side west
+    set out [expr {$spine_x0 - $x}]
   } elseif {$x > $spine_x1 + $reach} {
     set side east
+    set out [expr {$x - $spine_x1}]
   } else {
     continue
   }
-  dict lappend members "${strip}_$side" $iterm
+  set segment [expr {int(($out - $reach) / $span)}]
+  dict lappend members "${strip}_${side}_$segment" [list $iterm $x]
 }
-dict for {group iterms} $members {
-  lassign [split $group _] strip side
-  set x [expr {$side eq "west" ? $spine_x0 - 2.0 * $::env(TOP_MACRO_HALO) : $spine_x1 + $::env(TOP_MACRO_HALO)}]
+set ::pimc_clock_groups {}
+dict for {group entries} $members {
+  lassign [split $group _] strip side segment
+  set xs {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
   set y [expr {$strip eq "south" ? $edge_strip / 2.0 : $die_height - $edge_strip / 2.0}]
   set buffer [odb::dbInst_create $block $group_buf "clkgroup_$group"]
   $buffer setSourceType TIMING
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setLocation [expr {round($x * $dbu) - [$group_buf getWidth] / 2}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "clkgroup_$group"]
   $net setSigType CLOCK
-  foreach iterm $iterms {
+  foreach entry $entries {
+    set iterm [lindex $entry 0]
     $iterm disconnect
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $clk_net
   [$buffer findITerm Y] connect $net
-  puts "top_cts_pre: clkgroup_$group drives [llength $iterms] clock pins from [format "%.1f %.1f" $x $y]"
+  lappend ::pimc_clock_groups "clkgroup_$group"
+  puts "top_cts_pre: clkgroup_$group drives [llength $entries] clock pins from [format "%.1f %.1f" $x $y]"
+}
+set period [get_property [get_clocks clk] period]
+foreach group $::pimc_clock_groups {
+  create_clock -name $group -period $period [get_pins $group/Y]
 }
 
 # ---------------------------------------------------------------------------

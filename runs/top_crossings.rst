@@ -1,0 +1,145 @@
+.. ---------------------------------------------------------------------------
+.. top_crossings.rst  West-edge crossings and strip clock groups of the top
+.. ---------------------------------------------------------------------------
+
+==================================================
+Top level: west-edge crossings, strip clock groups
+==================================================
+
+1. Setup
+========
+
+Run top_plan_pins had stopped in the tree's repair (ODB-0373 on a held
+crossing net). This run changes three things in the top's scripts and takes
+the top from synthesis through the tree and global routing again.
+
+The partition was first rebuilt from a clean checkout (``make
+branch-views``, 8 threads on cores 0 to 7). Its ECO stage gave the figures
+of run branch_eco again (setup -13.5 ps before and +12.1 ps after, 160 cells
+swapped, 74,250 routed nets kept), so its views are those of that run. The
+trials in sections 2 and 3 ran on the stand-in partition (``PARTITION_VIEWS
+= standin``, 6 threads on cores 8 to 13). The run in section 4 used the
+routed partition's views, 8 threads on cores 0 to 7.
+
+2. Crossings
+============
+
+The west-edge ports cross 210 um of partitions, which have no rows. Repair
+put repeaters over the partitions, and legalization moved them up to 104 um
+(s7c), while nets held dont_touch to ordinary sinks broke the resizer when
+it rebuffered a sink (s7e).
+
+Each west-edge port now gets a pair of BUFx12f (top_crossing.tcl): the
+port's own buffer in the west strip at the pin, and a second buffer in the
+west channel at the same height. Only the 210 um net between them is
+dont_touch, so that it runs straight on M6 and repair works on either side
+of it. The pairs are made before global placement (top_ports.tcl, which
+takes over the flow's port buffering), so the logic behind the ports is
+pulled to the spine, and the scan ports get theirs after stitching
+(top_release.tcl). repair_design stops with RSZ-3006 on a net with a
+dont_touch load, so the two buffers are not dont_touch and repair may size
+them::
+
+    top_ports: 346 west-edge ports crossed
+    top_release: 83 scan ports crossed
+    top_release: 1072 station cells and 858 crossing buffers movable
+
+On the placed stand-in top, with placement parasitics (which take the
+platform's average wire and give the M6 wire about 170 ps), the crossings
+had slack to spare::
+
+    txref_in[263] -> u_spine.u_tx_input.tx_valid[7]      193.2   slack (MET)
+    u_reg_frontend.reg_rdata[5] -> scan_out[40]          4231.3  slack (MET)
+    scan_out[39] (worst clk scan output)                 309.0   slack (MET)
+
+3. Strip clock groups (stand-in trials)
+=======================================
+
+Run top_plan_pins had hung every strip register more than 20 um outside the
+spine behind one group buffer per strip side, at the spine's end, whose
+subtree along 200 um of strip took two levels of about 115 ps. The groups
+now span at most 50 um of strip each (16 groups of 25 to 42 clock pins),
+with the group buffer at the group's centre, and each group buffer gets a
+repeated trunk from the tree after it is built, like the partitions.
+
+=====================================================  ======================
+Trial                                                  Result
+=====================================================  ======================
+Group buffers at their centres, sinks of the tree      free registers' mean
+                                                       633 ps (530 before)
+Each group net a clock of its own during the build     free registers 520 to
+                                                       550 ps, subtrees 53
+                                                       to 56 ps
+Trunks chosen by a fixed 0.45 ps/um, rebuilt once      misses to 75 ps, not
+                                                       converging
+Rebuilds from the delay the trunk showed, best kept    groups within 28 ps,
+                                                       partitions to 57 ps
+=====================================================  ======================
+
+In the first trial the group buffers, as sinks at the strips' far ends,
+spread the tree over the die again. As clocks of their own during the build
+(top_cts_pre.tcl), the groups' subtrees are built in the strip rows and the
+main tree stays in the spine; top_cts_post.tcl measures each subtree on its
+own clock, removes those clocks and builds the trunks. A trunk's delay per
+um varied from 0.26 to 0.67 ps/um with its last segment and its load, so a
+trunk that misses the free registers' mean by more than 10 ps is built
+again, up to three times, from the delay that it showed, and each trunk
+ends as its best build. Clock gates and SRAM clock pins now move after the
+trunks, on the arrivals with the trunks in place.
+
+4. Run with the partition's views
+=================================
+
+Placement (ideal clocks, placement parasitics) ended at -422.1 ps (TNS
+-42.3 ns), on the macro input chains that the tree's stage replaces, and
+the placed top passed its floorplan check (1,487 ports on their edges, nine
+chains). The tree::
+
+    Clock arrival at SS, as built (ps):
+      free registers    7823   512.8 to  551.6, mean  530.3
+    Clock arrival at SS, gates and macros moved (ps):
+      free registers    7823   532.1 to  608.3, mean  554.6
+      gated registers   5518   516.3 to  623.4, mean  569.7
+      u_branch0        clk pin  289.7, its registers at  551.7
+      u_branch1        clk pin  353.2, its registers at  615.2
+      u_branch4        clk pin  361.5, its registers at  623.5
+      u_branch7        clk pin  377.4, its registers at  639.4
+
+The 16 strip groups ended within -30.5 and +20.0 ps of the free registers'
+mean, and five partitions within 26 ps. Branches 1, 4 and 7 ended 67 to
+76 ps late: their trunks hang on tree nets that the later trunks load, and
+three rebuilds did not settle them.
+
+Repair after the tree (setup bounded at 100 iterations, then two hold
+passes with 6,806 and 418 hold buffers)::
+
+    worst slack max -126.8
+    worst slack min -2.3
+    tns max -2163.9
+
+==========================  ===========  ===========  ===========
+Figure                      s7c          s7d          this run
+==========================  ===========  ===========  ===========
+Setup after the tree (ps)   -377.7       -646.3       -126.8
+Hold after the tree (ps)    -115.2       -122.8       -2.3
+Hold buffers                6,428        6,751        7,224
+==========================  ===========  ===========  ===========
+
+The worst setup paths, read on the tree's database in a separate session
+(placement parasitics, SS)::
+
+    u_reset_tree.top_rst_n -> u_rx_row7/branch_rx_in[32]     -154.8
+    u_spine.u_tracker.u_mac ... imag_staged[0][24]            -77.2
+    u_spine.u_basis ... b_re[2]                               -58.8
+
+The first is the synchronous reset of the row stations, a fanout tree
+across the die from one flop; the others are the tracker's multiplier
+stages, at -14.8 ps after the tree in run top_routed_views. No crossing
+path is among the worst.
+
+5. Open
+=======
+
+- Setup after the tree (-126.8 ps), on the row stations' reset and the
+  tracker's multipliers.
+- Branches 1, 4 and 7 clocked 67 to 76 ps after the top's free registers.
