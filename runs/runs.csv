@@ -51,3 +51,4 @@ top_crossings_standin_groups,pimc_top,cts,,,,,,,stand-in; 50 um strip groups as 
 top_crossings_standin_clocks,pimc_top,cts,,,,,,,stand-in; group nets as clocks of their own: subtrees 53 to 56 ps; trunk misses to 75 ps
 top_crossings_standin_trunks,pimc_top,cts,,,,,,,stand-in; trunks rebuilt from their own delay: groups within 28 ps; partitions to 57 ps
 top_crossings,pimc_top,cts,-126.8,-2.164,-2.3,,,,routed partition views; crossing pairs; strip groups within -30.5 to +20.0 ps; branches 1 4 7 late by 67 to 76 ps
+top_crossings_grt,pimc_top,grt,-3.0,-0.003,,0,,,global-route parasitics in a separate session (SS only); 8:18; M2 31.3% M3 36.5%

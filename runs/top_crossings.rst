@@ -137,9 +137,39 @@ across the die from one flop; the others are the tracker's multiplier
 stages, at -14.8 ps after the tree in run top_routed_views. No crossing
 path is among the worst.
 
-5. Open
+5. Global routing
+=================
+
+Global routing (``make top-grt``, 8 threads) ended without overflow in
+8:18, after 3 extra iterations::
+
+    M2             1289970        404198           31.33%             0 /  0 /  0
+    M3             1996598        728814           36.50%             0 /  0 /  0
+    M6             2875491        165784            5.77%             0 /  0 /  0
+    Total         14573387       2063802           14.16%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1372952 um
+
+The flow does not repair at this stage. Read in a separate session with
+the global routes' parasitics (read_guides, estimate_parasitics
+-global_routing, SS views only)::
+
+    worst slack max -3.0
+    tns max -3.0
+    worst slack min -24.0          (at SS, scan SI and history write data)
+
+With the layers that the router chose, the reset fanout to the row
+stations meets setup, and the worst path is a tracker multiplier stage
+(-3.0 ps). The worst crossing path has 113.4 ps of slack (txref_in to
+tx_data[0][91]). Hold at FF is left to sign-off. The picture shows the
+placement density after the tree.
+
+.. image:: top_crossings_cts.png
+   :width: 450
+   :alt: pimc_top after the tree (run top_crossings), placement density
+
+6. Open
 =======
 
-- Setup after the tree (-126.8 ps), on the row stations' reset and the
-  tracker's multipliers.
+- Setup after the tree (-126.8 ps with placement parasitics, -3.0 ps with
+  the global routes'), on a tracker multiplier stage.
 - Branches 1, 4 and 7 clocked 67 to 76 ps after the top's free registers.
