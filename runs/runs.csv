@@ -52,3 +52,5 @@ top_crossings_standin_clocks,pimc_top,cts,,,,,,,stand-in; group nets as clocks o
 top_crossings_standin_trunks,pimc_top,cts,,,,,,,stand-in; trunks rebuilt from their own delay: groups within 28 ps; partitions to 57 ps
 top_crossings,pimc_top,cts,-126.8,-2.164,-2.3,,,,routed partition views; crossing pairs; strip groups within -30.5 to +20.0 ps; branches 1 4 7 late by 67 to 76 ps
 top_crossings_grt,pimc_top,grt,-3.0,-0.003,,0,,,global-route parasitics in a separate session (SS only); 8:18; M2 31.3% M3 36.5%
+top_crossings_route,pimc_top,route,,,,,26102,,first pass 1:07:55 at 8 threads (38297 in top_routed_views); killed by OOM at 40.4 GB in iteration 1 beside the CI trial
+top_crossings_place2,pimc_top,place,-422.1,-42.339,,,,,placed again after the crossing fix for unbuffered ports; scan shift passes on 41 chains

@@ -167,9 +167,65 @@ placement density after the tree.
    :width: 450
    :alt: pimc_top after the tree (run top_crossings), placement density
 
-6. Open
+6. Detailed routing
+===================
+
+Detailed routing (``make top-route``, 8 threads on cores 0 to 7) ended its
+first pass at about two thirds of the violations of run top_routed_views::
+
+    [INFO DRT-0199]   Number of violations = 26102.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Recheck             16      0   4379      0   2737      0    931      0    226
+    Short                0      1   1766     70    649     22    303     60    324
+    eolKeepOut           0      0   6996      0    813      0    633      0    159
+    [INFO DRT-0267] cpu time = 08:39:03, elapsed time = 01:07:55, memory = 37503.62 (MB), peak = 39781.84 (MB)
+
+=================================  =================  ============
+Figure                             top_routed_views   this run
+=================================  =================  ============
+Violations after the first pass    38,297             26,102
+Time of the first pass             1:07:12            1:07:55
+Peak memory                        37.6 GB            39.8 GB
+=================================  =================  ============
+
+The router was killed by the kernel's out-of-memory handler early in its
+first repair iteration, at 40.4 GB, while the CI trial of this commit ran
+on cores 8 to 13 beside it::
+
+    Out of memory: Killed process 26315 (openroad.bin) total-vm:41030616kB, anon-rss:40426580kB
+
+So no routed database was written. The top's detailed route needs the
+machine to itself: about 40 GB at 8 threads, against 47 GB in all.
+
+7. Scan shift on the global-routed database
+===========================================
+
+``tests/scan/run.sh pimc_top`` on the global-routed top (5_1_grt.odb) and
+the partition's final database failed before simulation::
+
+    %Error-ASSIGNIN: .../pimc_top_verilator.v:337775:8: Assigning to input/const variable: 'scan_in'
+    BUFx12f_ASAP7_75t_L crossing_scan_in_35_instance (.A(crossing_scan_in_35),
+        .Y(scan_in[35]));
+
+For a port without a buffer of its own (the top's scan inputs 32 to 40,
+which reach their first flop directly), top_crossing.tcl had moved the port
+to a new net and left its old net, which bears the port's name, to be
+driven by the channel buffer. The database was connected as intended, but
+the written netlist drove the port's name from inside. The port now keeps
+its net and the cell pins move to a new one.
+
+With the fix the top was placed again (placement -422.1 ps, TNS -42.3 ns,
+as before) and the same test passed on the placed database::
+
+    chain 39   1668 flops  inversion 0  255 bits out as shifted in
+    chain 40     91 flops  inversion 1  1832 bits out as shifted in
+    SCAN PASS 41 chains, 1924 cycles
+    verilator build 532 s, simulation 22 s
+
+8. Open
 =======
 
 - Setup after the tree (-126.8 ps with placement parasitics, -3.0 ps with
   the global routes'), on a tracker multiplier stage.
 - Branches 1, 4 and 7 clocked 67 to 76 ps after the top's free registers.
+- Detailed routing, alone on the machine, and everything after it.

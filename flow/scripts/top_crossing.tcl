@@ -71,15 +71,21 @@ proc port_buffer {bterm name} {
       return $inst
     }
   }
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  $bterm connect $port_net
+  # The port keeps its net, whose name is the port's, and the cell pins
+  # move to a new one. With the port moved instead, the netlist drove a net
+  # of the port's name from inside (scan_in[32] to [40], Verilator ASSIGNIN).
+  set inner [odb::dbNet_create $block "${name}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   set buffer [crossing_cell "${name}_port" 0 0]
   if {$input} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   return $buffer
 }
