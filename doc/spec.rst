@@ -54,17 +54,17 @@ occupies bits 33n+32 to 33n.
 The formats used inside the design are listed below. Qm.f is a signed number
 with m integer bits (sign included) and f fractional bits.
 
-=====================================  ==========  ============================
-Quantity                               Format      Width per part
-=====================================  ==========  ============================
-TX, RX, basis terms, projected streams Q1.15       16
-Projection array coefficients W16      Q2.14       16 (1.0 is 16384)
-Tracker quantities (x, W, P, y, h, g,  Q8.24       32
+=======================================  ==========  ============================
+Quantity                                 Format      Width per part
+=======================================  ==========  ============================
+TX, RX, basis terms, projected streams   Q1.15       16
+Projection array coefficients W16        Q2.14       16 (1.0 is 16384)
+Tracker quantities (x, W, P, y, h, g,    Q8.24       32
 e, beta, 1/beta, p0, p_max, thresholds)
-Branch coefficients w                  Q4.20       24
-Branch tap energy and delta            integer     40 (unsigned, LSB squared)
-Branch step size mu                    Q0.16       16 (unsigned)
-=====================================  ==========  ============================
+Branch coefficients w                    Q4.20       24
+Branch tap energy and delta              integer     40 (unsigned, LSB squared)
+Branch step size mu                      Q0.16       16 (unsigned)
+=======================================  ==========  ============================
 
 2.2 Operators
 -------------
@@ -425,12 +425,12 @@ so the values seen by every step are exactly those of section 3.5.
 
 The clocks are listed below. They are asynchronous to each other.
 
-=========  =========  =========  =================================
-Clock      Port       Period     Drives
-=========  =========  =========  =================================
-clk        clk        1017.25 ps every register but the port's front end
-reg_clk    reg_clk    8138 ps    register port front end
-=========  =========  =========  =================================
+=========  =========  ==========  ==================================
+Clock      Port       Period      Drives
+=========  =========  ==========  ==================================
+clk        clk        1017.25 ps  every register but the port's front end
+reg_clk    reg_clk    8138 ps     register port front end
+=========  =========  ==========  ==================================
 
 In func mode scan_en and test_mode are 0. In shift mode both are 1, and the
 tester drives clk and reg_clk at 10 ns. Setup uncertainty is 30 ps and hold
@@ -576,18 +576,18 @@ and the partitions sit in four rows of two, each west instance mirrored (MY)
 and each east instance in R0. Row 0 is the north row, and branch 2r is west
 and 2r+1 east in row r. The regions are listed below.
 
-=================================  =======================
-Region                             Width x height (um)
-=================================  =======================
-Partition                          202.176 x 102.06
-Spine                              90 x full height
-Channel, spine to partition column 8 wide
-Gap between partition rows         2
-West strip (port buffers)          6 wide
-East strip                         2 wide
-North and south strips             8 high
-Die                                518.4 x 430.38
-=================================  =======================
+===================================  =======================
+Region                               Width x height (um)
+===================================  =======================
+Partition                            202.176 x 102.06
+Spine                                90 x full height
+Channel, spine to partition column   8 wide
+Gap between partition rows           2
+West strip (port buffers)            6 wide
+East strip                           2 wide
+North and south strips               8 high
+Die                                  518.4 x 430.38
+===================================  =======================
 
 The pipelined top takes about 14,900 um2 of standard cells after placement
 repair and 15,800 um2 after the tree's repair. A 72 um spine held them at
