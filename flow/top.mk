@@ -76,7 +76,7 @@ top-final:     $(TOP_WORK)/final.done
 
 # A stage's hash file is rewritten only when the hash changes, so its
 # timestamp moves only with the content of the stage's inputs.
-top_section = awk '/^\# (Common|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ { s = $$2 } \
+top_section = awk '/^\# (Common|Synthesis|Floorplan|Placement|Clock tree|Routing|Detailed routing|Finishing)$$/ { s = $$2 } \
                    s ~ /^($(1))$$/' $(TOP_CONFIG)
 
 define top_hash
@@ -123,13 +123,13 @@ $(TOP_WORK)/place.hash: $(TOP_WORK)/floorplan.hash FORCE
 $(TOP_WORK)/cts.hash: $(TOP_WORK)/place.hash FORCE
 	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_cts_pre.tcl $(TOP_SCRIPTS)/top_cts_post.tcl $(TOP_SCRIPTS)/top_macro_nets.tcl \
 	  $(TOP_SCRIPTS)/top_off_macros.tcl; \
-	  $(call top_section,Clock tree); echo '$(PARTITION_INSERTION) $(TOP_DONT_USE_HOLD)')
+	  $(call top_section,Clock); echo '$(PARTITION_INSERTION) $(TOP_DONT_USE_HOLD)')
 
 $(TOP_WORK)/grt.hash: $(TOP_WORK)/cts.hash FORCE
 	$(call top_hash,$@,cat $<; $(call top_section,Routing))
 
 $(TOP_WORK)/route.hash: $(TOP_WORK)/grt.hash FORCE
-	$(call top_hash,$@,cat $<)
+	$(call top_hash,$@,cat $<; $(call top_section,Detailed))
 
 $(TOP_WORK)/final.hash: $(TOP_WORK)/route.hash FORCE
 	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_final.tcl $(wildcard $(PARTITION_GDS)); \

@@ -54,3 +54,5 @@ top_crossings,pimc_top,cts,-126.8,-2.164,-2.3,,,,routed partition views; crossin
 top_crossings_grt,pimc_top,grt,-3.0,-0.003,,0,,,global-route parasitics in a separate session (SS only); 8:18; M2 31.3% M3 36.5%
 top_crossings_route,pimc_top,route,,,,,26102,,first pass 1:07:55 at 8 threads (38297 in top_routed_views); killed by OOM at 40.4 GB in iteration 1 beside the CI trial
 top_crossings_place2,pimc_top,place,-422.1,-42.339,,,,,placed again after the crossing fix for unbuffered ports; scan shift passes on 41 chains
+top_route,pimc_top,route,,,,0,9,,iterations 0 to 4 in 3:23:43 at 8 threads (26419 3391 1939 68 9); peak 39.8 GB; antennas clean; 9 markers against VDD/VSS
+top_route_final,pimc_top,final,,,,,,,6_final odb spef gds written; 566 nets share a name with an instance so the SPEF reads incompletely; no sign-off yet

@@ -209,6 +209,20 @@ export TOP_REPAIR_ITERATIONS  = 100
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# The initial route of the top and the next two iterations rip up the whole
+# die (65, 75 and 37 minutes on 8 threads at up to 40 GB, run top_route).
+# END_ITERATION 4 ends the route after iteration 4, the second that repairs
+# only around markers, so that it ends within a working session; run
+# top_route left 9 markers there. Each antenna repair after the route would
+# run the router again, so antennas are repaired at global routing only and
+# checked after the route (no violation in run top_route).
+export DETAILED_ROUTE_END_ITERATION = 4
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
