@@ -94,6 +94,8 @@ export PIMC_PORT_BUFFER        = BUFx4_ASAP7_75t_L
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PIMC_STRONG_GATE        = ICGx4_ASAP7_75t_L
 export PIMC_GATE_FANOUT        = 16
+# Clock leaves wider than this (um, width plus height) are split in two
+export PIMC_LEAF_SPAN          = 80
 
 # ---------------------------------------------------------------------------
 # Routing and finishing

@@ -92,6 +92,98 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Long leaves
+# The tree builder gave the 57 flops behind the active-register gate a tree
+# of four leaves, one of which spread 10 clock pins over 119 x 13 um; two of
+# them read 68.2 ps of slew at TT against 60 (run branch_eco). A leaf whose
+# sinks span more than PIMC_LEAF_SPAN um (width plus height) is split along
+# its longer side at the widest gap between sinks. The far half gets a copy of the leaf's
+# buffer at its centre, driven from the same parent net, so that both halves
+# keep the same depth.
+proc pimc_leaf_split {block span_limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set splits 0
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    # Only leaves: no sink is a buffer of the tree
+    set leaf 1
+    set points {}
+    foreach iterm $sinks {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} { set leaf 0 ; break }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+    }
+    if {!$leaf} continue
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span_limit * $dbu} continue
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    # Cut at the widest gap between neighbouring sinks along that side
+    set half 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $i
+      }
+    }
+    set low    [lrange $points 0 [expr {$half - 1}]]
+    set high   [lrange $points $half end]
+    # The half farther from the leaf's buffer moves to the copy
+    set here [lindex [$buffer getLocation] $axis]
+    set low_mean  [expr {[::tcl::mathop::+ {*}[lmap p $low  {lindex $p $axis}]] / double([llength $low])}]
+    set high_mean [expr {[::tcl::mathop::+ {*}[lmap p $high {lindex $p $axis}]] / double([llength $high])}]
+    set far [expr {abs($high_mean - $here) >= abs($low_mean - $here) ? $high : $low}]
+    set parent [[$buffer findITerm A] getNet]
+    set index 0
+    while {[$block findInst "clkbuf_split_$index"] ne "NULL" || [$block findNet "clknet_split_$index"] ne "NULL"} {
+      incr index
+    }
+    set copy   [odb::dbInst_create $block [$buffer getMaster] "clkbuf_split_$index"]
+    set out    [odb::dbNet_create $block "clknet_split_$index"]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $out
+    foreach p $far {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    set cx [expr {round([::tcl::mathop::+ {*}[lmap p $far {lindex $p 0}]] / double([llength $far]))}]
+    set cy [expr {round([::tcl::mathop::+ {*}[lmap p $far {lindex $p 1}]] / double([llength $far]))}]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    puts [format "cts_post: %s spans %.1f um, %d of %d sinks onto %s at (%.1f, %.1f)" \
+      [$net getName] [expr {($width + $height) / double($dbu)}] [llength $far] [llength $points] \
+      [$copy getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr splits
+  }
+  return $splits
+}
+# A half can still be too wide, so the split repeats, up to four rounds
+for {set round 1} {$round <= 4} {incr round} {
+  set splits [pimc_leaf_split $block $::env(PIMC_LEAF_SPAN)]
+  puts "cts_post: round $round split $splits long leaves"
+  if {!$splits} break
+}
+
 # Constraints again, now that the tree is built: the port budgets count
 # from the tree's mean arrival (at_mean_arrival)
 set ::clock_tree_built 1
