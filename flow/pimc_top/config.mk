@@ -210,6 +210,10 @@ export TOP_REPAIR_ITERATIONS  = 100
 # repair after the tree stalled on the multiplier paths for hundreds of
 # iterations, so timing is repaired once, after the tree (top_cts_post.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
+# Layer assignment by wire resistance. With the same tree database, global
+# routing gave -11.1 ps of setup (TNS -75.4 ps) with it and -43.6 ps (TNS
+# -1,036 ps) without, before repair (trial runs top_grt_a and top_grt_b)
+export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/top_grt_post.tcl
 
 # ---------------------------------------------------------------------------

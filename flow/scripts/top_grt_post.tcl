@@ -16,7 +16,12 @@ report_tns -digits 1
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# The incremental route assigns layers as the first pass did
+set res_aware {}
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+  set res_aware -resistance_aware
+}
+global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
