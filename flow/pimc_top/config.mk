@@ -174,10 +174,12 @@ export PARTITION_INSERTION
 # A BUFx12 driving a partition's clk pin, at SS (ps)
 export TOP_CLOCK_BUFFER_DELAY = 25
 # A trunk BUFx12 at the tree net (ps), and its repeated wire to that buffer:
-# a BUFx12 every 60 um, about 0.45 ps a um at SS
+# a BUFx12 every 60 um. The trunks to u_branch7 showed 0.75 to 0.8 ps a um
+# at SS (150 ps for 186 um, 187 ps for 248 um, trial run top_next), where
+# 0.45 had been assumed.
 export TOP_TRUNK_DELAY        = 20
 export TOP_TRUNK_SPACING      = 60
-export TOP_TRUNK_PS_PER_UM    = 0.45
+export TOP_TRUNK_PS_PER_UM    = 0.75
 # A trunk whose registers miss the free registers' mean by more than this
 # (ps) is built again with the delay per um that it showed, at most
 # TOP_TRUNK_ROUNDS times

@@ -31,7 +31,7 @@ puts "top_ports: $planned west-edge ports crossed"
 # resistance-aware layer assignment, the held nets kept 66.8 mm of their
 # guides on M6 and 23.6 mm on M2 and M4 with the gaps blocked, against
 # 46.5 and 44.3 mm with them open, at the same slack (trial runs top_grt_d
-# and top_grt_e).
+# and top_grt_e). Some still run along the die's north edge.
 set gaps 0
 foreach column {0 1} {
   for {set row 1} {$row < 4} {incr row} {
