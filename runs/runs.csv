@@ -58,3 +58,11 @@ top_route,pimc_top,route,,,,0,9,,iterations 0 to 4 in 3:23:43 at 8 threads (2641
 top_route_final,pimc_top,final,,,,,,,6_final odb spef gds written; 566 nets share a name with an instance so the SPEF reads incompletely; no sign-off yet
 top_eco,pimc_top,final,-203.4,-7.541,-26.6,0,9,,566 nets renamed on the routed top; SPEF reads whole; signoff FAIL 18 passed (electrical slack clocks gatesim ir lvs routing drc levels; crossings passes with entries); scan shift passes on final netlists
 top_next,pimc_top,grt,-388.3,-10.095,,0,,,trial to global route with station reset leaves and row gaps blocked; +3.2 ps after the tree; gap blockage detoured held crossing nets (715 ps on txref_in[188]) and was removed
+top_pdn,trial,place,,,,,,,own drop estimate of five grids on the placed top of top_next; 0.6 um M8 at 4 um and SRAM M5 straps chosen (M6 pads 0.53 um tall)
+top_grt_a,trial,grt,-11.1,-0.075,,0,,,grid with capped stacks; row gaps open; resistance-aware
+top_grt_b,trial,grt,-43.6,-1.036,,0,,,as top_grt_a without resistance-aware layer assignment
+top_grt_c,trial,grt,-10.0,-0.069,,0,,,as top_grt_a with row gaps blocked; 86 of 429 held nets over 60 um below M6
+top_grt_d,trial,grt,-14.0,-0.123,,0,,,chosen grid; row gaps blocked; resistance-aware; held nets 66.8 mm on M6
+top_grt_e,trial,grt,-14.5,-0.125,,0,,,as top_grt_d with row gaps open; held nets 46.5 mm on M6
+top_trial,pimc_top,cts,,,-62.7,,,,trunk model 0.75 ps/um and a delay at the free registers' root; tree worse (free registers 621.5 to 750.1 ps); hold repair stopped at -62.7 ps (TNS -10.0 ns); root delay not in the flow
+branch_next,pimc_branch,grt,-6.8,,20.0,0,,,rebuilt from the current RTL; four long clock leaves split; M2 84%; detailed route at 3 markers after 45 iterations
