@@ -98,14 +98,17 @@ $(BRANCH_STAGE)/cts.done: $(BRANCH_STAGE)/cts.hash $(BRANCH_STAGE)/place.done
 	touch $@
 
 $(BRANCH_STAGE)/grt.hash: $(BRANCH_STAGE)/cts.hash FORCE
-	$(call hash_inputs,$(BRANCH_STAGE)/cts.hash $(BRANCH_CONFIG) flow/scripts/grt_pre.tcl,)
+	$(call hash_inputs,$(BRANCH_STAGE)/cts.hash flow/scripts/grt_pre.tcl,$(call branch_settings,Detailed routing))
 
 $(BRANCH_STAGE)/grt.done: $(BRANCH_STAGE)/grt.hash $(BRANCH_STAGE)/cts.done
 	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" clean_route
 	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 	touch $@
 
-$(BRANCH_STAGE)/route.done: $(BRANCH_STAGE)/grt.done
+$(BRANCH_STAGE)/route.hash: $(BRANCH_STAGE)/grt.hash FORCE
+	$(call hash_inputs,$(BRANCH_STAGE)/grt.hash,$(shell sha1sum < $(BRANCH_CONFIG)))
+
+$(BRANCH_STAGE)/route.done: $(BRANCH_STAGE)/route.hash $(BRANCH_STAGE)/grt.done
 	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

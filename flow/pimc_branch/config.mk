@@ -108,3 +108,14 @@ export PRE_GLOBAL_ROUTE_TCL    = $(PIMC_ROOT)/flow/scripts/grt_pre.tcl
 # branch_route). Placement repair reads the same margin.
 export SLEW_MARGIN             = 20
 export GDS_ALLOW_EMPTY         = fakeram.*
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# Rebuilt from the current RTL, the partition's detailed route fell to 8
+# markers by iteration 20 and then stayed at 3 from iteration 35 to past
+# iteration 52, where a stubborn-tile iteration took over half an hour
+# (run branch_next). The route therefore ends after iteration 20, and the
+# markers left are mended on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 20
