@@ -56,5 +56,25 @@ Iteration  0       1       4      8      12     16     20    24    31    35 to 4
 Markers    21,139  3,832   669    322    81     18     8     7     6     3
 =========  ======  ======  =====  =====  =====  =====  ====  ====  ====  ==========
 
-It was still at 3 in its 46th iteration, about 3:20 after the route began
-(each late iteration about 4.5 minutes, at 19 GB).
+It was still at 3 in its 53rd iteration, a stubborn-tile iteration that
+had run for over half an hour, about 4:10 after the route began (19 GB).
+At that rate the route's 64 iterations would have outlasted the working
+session, and a stopped route saves nothing, so it was stopped there.
+
+4. What follows
+===============
+
+- The partition's detailed route now ends after iteration 20
+  (DETAILED_ROUTE_END_ITERATION in flow/pimc_branch/config.mk), where
+  this run stood at 8 markers, and the markers left are to be mended on the
+  routed database as a scripted stage. The route stage now has a hash of
+  its own settings, so the bound does not rerun global routing. The
+  global-route database of this run was kept: its stage hash was written
+  again under the new definition and marked done, since its inputs (the
+  tree database, grt_pre.tcl and the configuration up to the detailed-route
+  section) had not changed.
+- A second route from that database with the bound was started after this
+  record was written.
+- Sign-off of the rebuilt partition, its views, and so the top's rebuild on
+  them, wait for that route. Until then run branch_eco stays the
+  partition's signed-off result, with its clock-slew row open.
