@@ -66,3 +66,4 @@ top_grt_d,trial,grt,-14.0,-0.123,,0,,,chosen grid; row gaps blocked; resistance-
 top_grt_e,trial,grt,-14.5,-0.125,,0,,,as top_grt_d with row gaps open; held nets 46.5 mm on M6
 top_trial,pimc_top,cts,,,-62.7,,,,trunk model 0.75 ps/um and a delay at the free registers' root; tree worse (free registers 621.5 to 750.1 ps); hold repair stopped at -62.7 ps (TNS -10.0 ns); root delay not in the flow
 branch_next,pimc_branch,route,-6.8,,20.0,0,3,,rebuilt from the current RTL; four long clock leaves split; M2 84%; slack at global route; detailed route stopped at 3 markers in iteration 53; route now bounded at iteration 20
+top_grid,pimc_top,grt,-24.0,-0.326,-16.0,0,,,committed flow on the branch_eco views; new grid and row-gap blockage; resistance-aware; after the tree -6.1 ps and 14687 hold buffers; 208 slew pins left after repair (113 at held-net crossing buffers)

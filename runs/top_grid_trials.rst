@@ -136,3 +136,28 @@ much, with the trunks built again against it.
 
 The root delay is therefore not in the flow. The model of 0.75 ps a um is.
 The late trunks of u_branch1 and u_branch7 stay open.
+
+5. The committed flow to global routing (run top_grid)
+======================================================
+
+``make top-grt TOP_CORES=8 TOP_CPUS=8-14`` then built the top from the
+floorplan to global routing with everything above that is in the flow (the
+new grid, the row-gap blockage, resistance-aware assignment, the trunk
+model of 0.75 ps a um), on the partition views of run branch_eco, since
+the rebuilt partition has none yet. Its synthesis was that of trial run
+top_next, whose inputs had not changed.
+
+- After the tree: setup -6.1 ps (TNS -8.9 ps), hold +23.4 ps, with 14,687
+  hold buffers (6,506 in trial run top_next). The trunks of u_branch1 and
+  u_branch7 still ended 47.7 and 67.3 ps late, u_branch7's registers at
+  624.4 ps against the free registers' 558.7 ps.
+- Global routing: no overflow (M6 at 7.6%, M2 at 33.3% of their derated
+  capacity). Before the repair on global-route parasitics, setup -24.0 ps
+  (TNS -334.5 ps) and 1,224 pins over the slew limit; after it, setup
+  -24.0 ps (TNS -326.0 ps), hold -16.0 ps and 208 pins over the limit
+  (251 in trial run top_next). 113 of the 208 are inputs of held-net
+  crossing buffers (up to 708 ps), which the repair may not touch, and 71
+  are outputs in the broadcast row stations (up to 344 ps).
+
+This database is on the old views. The top has to be built again once the
+partition has new views.
