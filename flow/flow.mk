@@ -112,20 +112,36 @@ $(BRANCH_STAGE)/route.done: $(BRANCH_STAGE)/route.hash $(BRANCH_STAGE)/grt.done
 	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The detailed route ends after DETAILED_ROUTE_END_ITERATION. The markers it
+# leaves are routed again on the routed database (partition_route_fix.tcl):
+# their nets and every net of the cells within PIMC_FIX_HALO um lose their
+# wires and are routed from their guides, for PIMC_FIX_END_ITER iterations.
+BRANCH_REPORTS  := $(FLOW_BUILD)/reports/asap7/pimc_branch/base
+BRANCH_FIX_VARS  = PIMC_FIX_HALO=1.0 PIMC_FIX_END_ITER=10
+
+$(BRANCH_STAGE)/fix.hash: $(BRANCH_STAGE)/route.done FORCE
+	$(call hash_inputs,$(BRANCH_RESULTS)/5_route.odb $(BRANCH_REPORTS)/5_route_drc.rpt flow/scripts/partition_route_fix.tcl,$(BRANCH_FIX_VARS))
+
+$(BRANCH_STAGE)/fix.done: $(BRANCH_STAGE)/fix.hash $(BRANCH_STAGE)/route.done
+	$(BRANCH_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(BRANCH_FIX_VARS) \
+	  run RUN_SCRIPT=$(abspath flow/scripts/partition_route_fix.tcl) RUN_LOG_NAME_STEM=5_4_route_fix
+	grep -q '^FIX done' $(FLOW_BUILD)/logs/asap7/pimc_branch/base/5_4_route_fix.log
+	touch $@
+
 # Threshold-voltage ECO on the routed database (partition_eco.tcl) for the
 # setup that only extraction shows (run branch_route2). Finishing and GDS
 # follow in the flow variant "eco", which holds the partition's final results.
 BRANCH_FINAL_RESULTS := $(FLOW_BUILD)/results/asap7/pimc_branch/eco
 BRANCH_ECO_VARS       = PIMC_ECO_SETUP_MARGIN=15
 
-$(BRANCH_STAGE)/eco.hash: $(BRANCH_STAGE)/route.done FORCE
-	$(call hash_inputs,$(BRANCH_RESULTS)/5_route.odb $(BRANCH_RESULTS)/5_route.sdc flow/scripts/partition_eco.tcl,$(BRANCH_ECO_VARS))
+$(BRANCH_STAGE)/eco.hash: $(BRANCH_STAGE)/fix.done FORCE
+	$(call hash_inputs,$(BRANCH_RESULTS)/5_4_route_fix.odb $(BRANCH_RESULTS)/5_4_route_fix.sdc flow/scripts/partition_eco.tcl,$(BRANCH_ECO_VARS))
 
-$(BRANCH_STAGE)/eco.done: $(BRANCH_STAGE)/eco.hash $(BRANCH_STAGE)/route.done
+$(BRANCH_STAGE)/eco.done: $(BRANCH_STAGE)/eco.hash $(BRANCH_STAGE)/fix.done
 	rm -rf $(BRANCH_FINAL_RESULTS)
 	@mkdir -p $(BRANCH_FINAL_RESULTS)
-	cp $(BRANCH_RESULTS)/5_route.odb $(BRANCH_FINAL_RESULTS)/5_eco_in.odb
-	cp $(BRANCH_RESULTS)/5_route.sdc $(BRANCH_FINAL_RESULTS)/5_eco_in.sdc
+	cp $(BRANCH_RESULTS)/5_4_route_fix.odb $(BRANCH_FINAL_RESULTS)/5_eco_in.odb
+	cp $(BRANCH_RESULTS)/5_4_route_fix.sdc $(BRANCH_FINAL_RESULTS)/5_eco_in.sdc
 	$(BRANCH_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" $(BRANCH_ECO_VARS) \
 	  run RUN_SCRIPT=$(abspath flow/scripts/partition_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^ECO done' $(FLOW_BUILD)/logs/asap7/pimc_branch/eco/5_4_eco.log
@@ -136,10 +152,11 @@ $(BRANCH_STAGE)/final.done: $(BRANCH_STAGE)/eco.done
 	$(BRANCH_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE)" do-gds
 	touch $@
 
-.PHONY: branch-cts branch-grt branch-route branch-eco branch-final
+.PHONY: branch-cts branch-grt branch-route branch-fix branch-eco branch-final
 branch-cts:   $(BRANCH_STAGE)/cts.done
 branch-grt:   $(BRANCH_STAGE)/grt.done
 branch-route: $(BRANCH_STAGE)/route.done
+branch-fix:   $(BRANCH_STAGE)/fix.done
 branch-eco:   $(BRANCH_STAGE)/eco.done
 branch-final: $(BRANCH_STAGE)/final.done
 

@@ -13,13 +13,20 @@ set grid  [$block findTrackGrid $m4]
 set track [lindex [$grid getGridY] 0]
 set step  [expr {[lindex [$grid getGridY] 1] - $track}]
 
-set pitch     [expr {2 * $step}]
+# Pins used to stand at every second track. The rebuilt partition's
+# detailed route then kept its last markers at the bcast group (run
+# branch_next): its 129 pins took 12.4 um of edge, and their input and
+# hold buffers (about 600 cells) crowded into 12 by 8 um beside the first M5
+# strap pair, whose via stacks block M3 at every row. The bcast pins now
+# stand at every fourth track and the others at every third, which the
+# north half of the edge still holds.
 set group_gap [expr {round(1.0 * $dbu)}]
 set pin_size  {0.24 0.024}
 set west      [expr {double([$die xMin]) / $dbu}]
 
-proc place_group {names y_start} {
-  upvar pitch pitch west west pin_size pin_size dbu dbu
+proc place_group {names y_start {tracks 3}} {
+  upvar step step west west pin_size pin_size dbu dbu
+  set pitch [expr {$tracks * $step}]
   set y $y_start
   foreach name $names {
     place_pin -pin_name $name -layer M4 -pin_size $pin_size \
@@ -40,7 +47,7 @@ proc bus {name high low} {
 # North groups
 set y [expr {[$die yMax] - round(1.0 * $dbu)}]
 set y [expr {$y - ($y - $track) % $step}]
-set y [place_group [bus bcast_in 128 0] $y]
+set y [place_group [bus bcast_in 128 0] $y 4]
 
 set y [expr {$y - $group_gap - ($y - $group_gap - $track) % $step}]
 set y [place_group [concat cfg_req cfg_we [bus cfg_addr 7 0] [bus cfg_wdata 31 0] \
