@@ -78,3 +78,13 @@ session, and a stopped route saves nothing, so it was stopped there.
 - Sign-off of the rebuilt partition, its views, and so the top's rebuild on
   them, wait for that route. Until then run branch_eco stays the
   partition's signed-off result, with its clock-slew row open.
+
+5. The bounded route
+====================
+
+The bounded route from the kept global-route database (8 threads, cores 0
+to 7) ended iteration 20 with the same 8 markers as the first route had
+there, and its database was written. The route-fix stage, run by hand on
+it, turned them into 154 markers, and the pin plan was changed instead:
+runs/branch_pins.rst holds both, and the partition built with the new pin
+plan (run branch_pins) is the one signed off.

@@ -67,3 +67,6 @@ top_grt_e,trial,grt,-14.5,-0.125,,0,,,as top_grt_d with row gaps open; held nets
 top_trial,pimc_top,cts,,,-62.7,,,,trunk model 0.75 ps/um and a delay at the free registers' root; tree worse (free registers 621.5 to 750.1 ps); hold repair stopped at -62.7 ps (TNS -10.0 ns); root delay not in the flow
 branch_next,pimc_branch,route,-6.8,,20.0,0,3,,rebuilt from the current RTL; four long clock leaves split; M2 84%; slack at global route; detailed route stopped at 3 markers in iteration 53; route now bounded at iteration 20
 top_grid,pimc_top,grt,-24.0,-0.326,-16.0,0,,,committed flow on the branch_eco views; new grid and row-gap blockage; resistance-aware; after the tree -6.1 ps and 14687 hold buffers; 208 slew pins left after repair (113 at held-net crossing buffers)
+branch_next_route,pimc_branch,route,,,,0,8,,bounded route from the kept global-route database; 8 markers at the bcast pins after iteration 20
+branch_next_fix,trial,route,,,,,154,,route-fix stage by hand on branch_next_route: 405 nets rerouted over the whole die; 8 markers became 154 after 10 iterations in 68 min
+branch_pins,pimc_branch,signoff,15.4,0.000,10.4,0,0,9286.2,bcast pins every fourth M4 track and the rest every third; route clean in iteration 6; 17 SLVT swaps; SIGNOFF PASS

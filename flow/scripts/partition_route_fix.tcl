@@ -9,7 +9,11 @@
 # This stage reads the markers the route left, takes the wires off their
 # nets and off every net of the cells within PIMC_FIX_HALO um of them, and
 # routes those nets again from their global-route guides. Cells do not move.
-# Markers that remain are reported, not waived: sign-off judges them.
+# The detailed router then works over the whole die again: on run
+# branch_next's database it ran pin access and two first iterations over
+# every tile (40 minutes on 8 threads) before the later ones narrowed to the
+# tiles with markers. Markers that remain are reported, not waived:
+# sign-off judges them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -158,9 +162,19 @@ if {[llength $markers]} {
 } else {
   file copy -force $report_in $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
 }
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
 puts "FIX markers out: $markers_out"
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_fix.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_route_fix.sdc
+
+# A reroute that ends with more markers than it began with is not kept: on
+# the database of run branch_next it turned 8 markers into 154 after 10
+# iterations. The routed database then goes on unchanged, with its markers.
+if {[llength $markers] && $markers_out >= [llength $markers]} {
+  puts "FIX kept the routed database: $markers_out markers after the reroute against [llength $markers] before"
+  file copy -force $report_in $::env(REPORTS_DIR)/5_4_route_fix_drc.rpt
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_route_fix.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_route_fix.sdc
+} else {
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_fix_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_4_route_fix.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_route_fix.sdc
+}
 puts "FIX done"
