@@ -52,5 +52,18 @@ What it shows
 
 The partition trunks are the open item: all eight partitions are clocked
 5 to 54 ps after the top's free registers. The paths behind the -51.0 ps
-were not read in this session. This database is the starting point for
+were not read in this session.
+
+The trunk lines of the tree step show where the time goes. The partition
+buffers (clkbuf_u_branchN) need their input at about 293 ps, so that the
+partition's clk pin (+25 ps) and its own 236 ps of insertion meet the free
+registers' mean of about 554 ps. The spine tree's nets beside the
+partitions already arrive at 252 to 298 ps. A trunk from one of them,
+30 to 128 um long at about 0.75 ps a um, reaches 302 to 337 ps in round 4.
+The only earlier net, the root net clk_spine at 170.6 ps, lies 187 um from
+u_branch7. At the same rate it too ends late. A trunk that is faster per um
+(wider wires on an upper layer, or larger buffers further apart), or one
+taken from nearer the root, is what the next top build needs. A delay at
+the root of the free registers was tried before (run top_trial) and made
+the tree worse. This database is the starting point for
 the top's next detailed route once the trunks are mended.
