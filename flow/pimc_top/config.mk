@@ -173,18 +173,23 @@ export PARTITION_INSERTION
 
 # A BUFx12 driving a partition's clk pin, at SS (ps)
 export TOP_CLOCK_BUFFER_DELAY = 25
-# A trunk BUFx12 at the tree net (ps), and its repeated wire to that buffer:
-# a BUFx12 every 60 um. The trunks to u_branch7 showed 0.75 to 0.8 ps a um
-# at SS (150 ps for 186 um, 187 ps for 248 um, trial run top_next), where
-# 0.45 had been assumed.
+# Trunks start at the root buffer's input net. The model for a trunk's
+# first build is TOP_TRUNK_DELAY a buffer stage plus TOP_TRUNK_PS_PER_UM of
+# wire; its repeaters stand nearest TOP_TRUNK_SPACING um apart, or closer
+# where the target asks for more stages. The trunks to u_branch7 showed
+# 0.75 to 0.8 ps a um at SS with BUFx12 every 60 um (trial run top_next).
+# BUFx12f repeaters (TOP_TRUNK_BUFFER) took the trunk to u_branch7 from
+# 195.9 to 165.7 ps for 186 um (placement parasitics on the tree database
+# of run top_pins_grt).
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_DELAY        = 20
 export TOP_TRUNK_SPACING      = 60
 export TOP_TRUNK_PS_PER_UM    = 0.75
 # A trunk whose registers miss the free registers' mean by more than this
-# (ps) is built again with the delay per um that it showed, at most
+# (ps) is built again with its repeater count moved by the miss, at most
 # TOP_TRUNK_ROUNDS times
 export TOP_TRUNK_TOLERANCE    = 10
-export TOP_TRUNK_ROUNDS       = 3
+export TOP_TRUNK_ROUNDS       = 6
 # Registers in the strips more than this many um outside the spine hang
 # behind group buffers, one for every TOP_GROUP_SPAN um of strip, each fed
 # by a trunk from the tree (top_cts_pre.tcl, top_cts_post.tcl)
@@ -196,6 +201,11 @@ export TOP_GROUP_SPAN         = 50
 export TOP_GROUP_BUFFER       = BUFx16f_ASAP7_75t_L
 # Clock gates after the tree
 export TOP_STRONG_GATE        = ICGx4_ASAP7_75t_L
+# Gate and SRAM clock pins that choose the same tree net go in groups of
+# at most TOP_HANG_GROUP_MAX along x; a group of TOP_HANG_GROUP or more
+# hangs behind a BUFx12 of its own (top_cts_post.tcl)
+export TOP_HANG_GROUP         = 3
+export TOP_HANG_GROUP_MAX     = 10
 # Macro input nets: a chain of this many buffers or more is replaced by
 # one buffer for every 8 macro pins, 3 um off the macro's pin edge
 export TOP_MACRO_CHAIN        = 4

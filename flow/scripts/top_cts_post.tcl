@@ -141,7 +141,7 @@ proc tree_nets {root} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set arrival [arrival_at "[$inst getName]/[[$iterm getMTerm] getName]"]
-      } elseif {[string match *BUF* [[$inst getMaster] getName]] && ![regexp {^(clkgroup_|clktrunk_|clkbuf_u_)} [$inst getName]]} {
+      } elseif {[string match *BUF* [[$inst getMaster] getName]] && ![regexp {^(clkgroup_|clktrunk_|clkbuf_u_|clkhang_)} [$inst getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -159,6 +159,20 @@ proc tree_nets {root} {
 # A clock pin moves to the tree net whose arrival is nearest its target,
 # each um of distance to the net's nearest pin counting as a 0.5 ps miss
 proc hang_at {iterm target nets {weight 0.5}} {
+  set best [best_net $iterm $target $nets $weight]
+  lassign $best net arrival distance nearest
+  set ::hang_point $nearest
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  return [format "%s/%s on %s, %.1f ps for %.1f, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
+}
+
+# The tree net that hang_at would take: net, arrival, distance in um and
+# the nearest pin's location
+proc best_net {iterm target nets {weight 0.5}} {
   global dbu
   lassign [$iterm getAvgXY] ok x y
   set best ""
@@ -182,14 +196,7 @@ proc hang_at {iterm target nets {weight 0.5}} {
       set best_cost $cost
     }
   }
-  lassign $best net arrival distance nearest
-  set ::hang_point $nearest
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  return [format "%s/%s on %s, %.1f ps for %.1f, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
+  return $best
 }
 
 # ---------------------------------------------------------------------------
@@ -200,7 +207,7 @@ proc hang_at {iterm target nets {weight 0.5}} {
 # the tree by its own delay to its registers, each partition by its
 # insertion delay, and each SRAM goes where a register would be. Strip
 # groups and partitions are reached through trunks (below).
-global nets clock_buffer trunk_parts groups
+global nets clock_buffer trunk_buffer trunk_parts groups
 set free_mean   [report_arrivals "as built"]
 set nets        [tree_nets [$block findNet clk]]
 set trunk_parts [dict create]
@@ -237,6 +244,14 @@ dict for {gate times} $groups {
 # therefore gets a clock buffer of its own beside its pins, whose input
 # goes where a register would be.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# Trunk buffers: with the same trunk to u_branch7 (five stages), BUFx12f
+# put the partition's clk pin 35.5 ps earlier than BUFx12, BUFx16f 20.2 ps
+# and BUFx24 8.2 ps later than BUFx12f (placement parasitics, run
+# top_pins_grt's tree database)
+set trunk_buffer [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+if {$trunk_buffer eq "NULL"} {
+  error "top_cts_post: no master $::env(TOP_TRUNK_BUFFER)"
+}
 set core         [$block getCoreArea]
 set sram_pins    [dict create]
 foreach entry $::pimc_sram_clocks {
@@ -277,7 +292,7 @@ foreach entry $::pimc_partition_clocks {
   set x [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? [$box xMin] - $offset - [$clock_buffer getWidth] : [$box xMax] + $offset}]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$clock_buffer getWidth])}]
 
-  set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_${inst_name}"]
+  set buffer [odb::dbInst_create $block $trunk_buffer "clkbuf_${inst_name}"]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
@@ -293,31 +308,34 @@ foreach entry $::pimc_partition_clocks {
 
 # Hung straight on an early tree net, four partitions' buffers put up to
 # 164 um of wire each on two root nets, which made those nets and every
-# partition on them 90 to 190 ps late. A trunk buffer beside the tree net's
-# nearest pin therefore drives each partition's or strip group's buffer,
-# with a repeater every TOP_TRUNK_SPACING um, first along y (the spine and
-# the channels) and then along x (the strips). The net is chosen so that
-# its arrival and the trunk's delay meet the target at the driven buffer's
-# input. The first build takes the trunk buffer's delay and a delay per um;
-# a rebuild starts from the delay that the trunk showed and adds the delay
-# per um only for the change in length.
-proc trunk_cost {net_entry x y target model} {
+# partition on them 90 to 190 ps late. Trunks were then taken from the tree
+# net whose arrival suited each target, but every trunk loaded a net of the
+# register tree: each round of rebuilding moved the free registers' mean
+# and the arrivals at the other trunks' nets by 10 to 80 ps, and the rounds
+# did not settle (run top_pins_grt, and a trial on its placement with
+# faster trunks, whose worst miss went from 130 to 85 ps in two rounds).
+#
+# Every trunk now starts at the root buffer's input net, where the clock
+# arrives before the register tree, so that a trunk's load moves the tree
+# and the trunks alike. A trunk is a chain of TOP_TRUNK_BUFFER along its
+# L-shaped route, first along y (the spine and the channels) and then
+# along x (the strips), to the driven buffer, evenly spaced. Its delay is
+# set by the number of repeaters: at least as many as make its segments
+# nearest TOP_TRUNK_SPACING um, more where the target lies later.
+global trunk_source source_x source_y
+set root_input   [[$block findInst clkroot_spine] findITerm A]
+set trunk_source [$root_input getNet]
+lassign [$root_input getAvgXY] ok source_x source_y
+
+proc trunk_length {driven} {
+  global source_x source_y
+  lassign [$driven getLocation] bx by
+  return [expr {abs($bx - $source_x) + abs($by - $source_y)}]
+}
+
+proc fewest_repeaters {driven} {
   global dbu
-  lassign $net_entry net arrival points
-  lassign $model base_um base_delay
-  set distance 1e30
-  set nearest {}
-  foreach point $points {
-    lassign $point px py
-    set d [expr {abs($px - $x) + abs($py - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $point
-    }
-  }
-  set um [expr {$distance / double($dbu)}]
-  set reached [expr {$arrival + $base_delay + $::env(TOP_TRUNK_PS_PER_UM) * ($um - $base_um)}]
-  return [list [expr {abs($reached - $target)}] $nearest $um $arrival]
+  return [expr {max(0, int(round([trunk_length $driven] / double($::env(TOP_TRUNK_SPACING) * $dbu))) - 1)}]
 }
 
 proc place_buffer {inst x y} {
@@ -330,11 +348,10 @@ proc place_buffer {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Trunk of one partition or group, rebuilt from scratch on each call, from
-# the given tree net or else from the best one by the model. Returns the
-# tree net, its arrival and the trunk's length in um.
-proc build_trunk {name driven target model {forced ""}} {
-  global block nets clock_buffer dbu trunk_parts
+# Trunk of one partition or group with the given number of repeaters,
+# rebuilt from scratch on each call
+proc build_trunk {name driven count} {
+  global block trunk_buffer trunk_parts trunk_source source_x source_y
   if {[dict exists $trunk_parts $name]} {
     lassign [dict get $trunk_parts $name] old_insts old_nets
     foreach inst $old_insts {
@@ -349,30 +366,21 @@ proc build_trunk {name driven target model {forced ""}} {
     $input disconnect
   }
   lassign [$driven getLocation] bx by
-
-  set best ""
-  foreach net_entry $nets {
-    if {$forced ne "" && [lindex $net_entry 0] ne $forced} continue
-    set cost [trunk_cost $net_entry $bx $by $target $model]
-    if {$best eq "" || [lindex $cost 0] < [lindex $best 1]} {
-      set best [list [lindex $net_entry 0] {*}$cost]
-    }
-  }
-  lassign $best net cost nearest um arrival
-  lassign $nearest tx ty
-  set trunk [odb::dbInst_create $block $clock_buffer "clktrunk_${name}"]
+  set tx $source_x
+  set ty $source_y
+  set trunk [odb::dbInst_create $block $trunk_buffer "clktrunk_${name}"]
   $trunk setSourceType TIMING
   place_buffer $trunk $tx $ty
-  [$trunk findITerm A] connect $net
+  [$trunk findITerm A] connect $trunk_source
   set trunk_net [odb::dbNet_create $block "clktrunk_${name}_net"]
   $trunk_net setSigType CLOCK
   [$trunk findITerm Y] connect $trunk_net
   set parts_insts [list $trunk]
   set parts_nets  [list $trunk_net]
 
-  set step  [expr {$::env(TOP_TRUNK_SPACING) * $dbu}]
-  set count [expr {int(floor((abs($bx - $tx) + abs($by - $ty)) / double($step)))}]
-  set dy    [expr {abs($by - $ty)}]
+  set length [trunk_length $driven]
+  set step   [expr {$length / double($count + 1)}]
+  set dy     [expr {abs($by - $ty)}]
   set driver_net $trunk_net
   for {set k 1} {$k <= $count} {incr k} {
     set walked [expr {$k * $step}]
@@ -383,7 +391,7 @@ proc build_trunk {name driven target model {forced ""}} {
       set rx [expr {$tx + ($bx > $tx ? 1 : -1) * ($walked - $dy)}]
       set ry $by
     }
-    set repeater [odb::dbInst_create $block $clock_buffer "clktrunk_${name}_$k"]
+    set repeater [odb::dbInst_create $block $trunk_buffer "clktrunk_${name}_$k"]
     $repeater setSourceType TIMING
     place_buffer $repeater $rx $ry
     set next [odb::dbNet_create $block "clktrunk_${name}_${k}_net"]
@@ -396,20 +404,28 @@ proc build_trunk {name driven target model {forced ""}} {
   }
   $input connect $driver_net
   dict set trunk_parts $name [list $parts_insts $parts_nets]
-  puts [format "top_cts_post: clktrunk_%s/A on %s, %.1f ps + %.1f um for %.1f, %d repeaters" \
-    $name [$net getName] $arrival $um $target $count]
-  return [list $net $arrival $um]
 }
 
-set built {}
+# First build: the repeaters that the model's delay (TOP_TRUNK_DELAY a
+# stage and TOP_TRUNK_PS_PER_UM of wire) asks for, at least the fewest
+estimate_parasitics -placement
+set source_arrival [arrival_at "clkroot_spine/A"]
+set counts {}
 foreach entry $trunks {
   lassign $entry name driven target
-  dict set built $name [build_trunk $name $driven $target [list 0.0 $::env(TOP_TRUNK_DELAY)]]
+  set um    [expr {[trunk_length $driven] / double($dbu)}]
+  set stages [expr {int(round(($target - $source_arrival - $::env(TOP_TRUNK_PS_PER_UM) * $um) / $::env(TOP_TRUNK_DELAY)))}]
+  set count [expr {max([fewest_repeaters $driven], $stages - 1)}]
+  dict set counts $name $count
+  build_trunk $name $driven $count
+  puts [format "top_cts_post: clktrunk_%s from %.1f ps, %.1f um for %.1f, %d repeaters" \
+    $name $source_arrival $um $target $count]
 }
 
 # A trunk whose registers miss the free registers' mean by more than
-# TOP_TRUNK_TOLERANCE ps is built again, up to TOP_TRUNK_ROUNDS times, for
-# an input arrival moved by that miss. Each trunk ends as its best build.
+# TOP_TRUNK_TOLERANCE ps is built again, up to TOP_TRUNK_ROUNDS times, with
+# its repeater count moved by the miss over the delay per stage that it
+# showed. Each trunk ends as its best build.
 proc trunk_miss {name free_mean} {
   global groups
   if {[dict exists $groups "clkgroup_$name"]} {
@@ -423,28 +439,31 @@ for {set round 1} {$round <= $::env(TOP_TRUNK_ROUNDS) + 1} {incr round} {
   estimate_parasitics -placement
   set groups [register_arrivals]
   set free_now [mean [dict get $groups free]]
-  set nets [tree_nets [$block findNet clk]]
+  set source_arrival [arrival_at "clkroot_spine/A"]
   set rebuilt 0
   set worst 0.0
-  set next_trunks {}
   foreach entry $trunks {
     lassign $entry name driven target
-    lassign [dict get $built $name] net arrival um
+    set count   [dict get $counts $name]
     set miss    [trunk_miss $name $free_now]
     set reached [arrival_at "[$driven getName]/A"]
     set worst   [expr {max($worst, abs($miss))}]
     if {![dict exists $best_build $name] || abs($miss) < [lindex [dict get $best_build $name] 0]} {
-      dict set best_build $name [list [expr {abs($miss)}] [$net getName] $target]
+      dict set best_build $name [list [expr {abs($miss)}] $count]
     }
-    puts [format "top_cts_post: round %d, %s input at %.1f ps, %+.1f ps from the free registers' mean %.1f" \
-      $round [$driven getName] $reached $miss $free_now]
-    set target [expr {$reached - $miss}]
-    lappend next_trunks [list $name $driven $target]
+    set stage [expr {($reached - $source_arrival) / double($count + 1)}]
+    puts [format "top_cts_post: round %d, %s input at %.1f ps (%d repeaters, %.1f ps a stage), %+.1f ps from the free registers' mean %.1f" \
+      $round [$driven getName] $reached $count $stage $miss $free_now]
     if {abs($miss) <= $::env(TOP_TRUNK_TOLERANCE) || $round > $::env(TOP_TRUNK_ROUNDS)} continue
-    dict set built $name [build_trunk $name $driven $target [list $um [expr {$reached - $arrival}]]]
+    # A stage added on a trunk shortens every segment, so it adds less than
+    # the trunk's mean stage: 18 to 25 ps against 25 to 33 in a trial
+    set added [expr {$miss < 0 ? min($stage, $::env(TOP_TRUNK_DELAY)) : $stage}]
+    set next [expr {max([fewest_repeaters $driven], $count - int(round($miss / $added)))}]
+    if {$next == $count} continue
+    dict set counts $name $next
+    build_trunk $name $driven $next
     incr rebuilt
   }
-  set trunks $next_trunks
   puts [format "top_cts_post: round %d, worst trunk miss %.1f ps, %d trunks built again" $round $worst $rebuilt]
   if {$rebuilt == 0} break
 }
@@ -453,22 +472,79 @@ for {set round 1} {$round <= $::env(TOP_TRUNK_ROUNDS) + 1} {incr round} {
 set restored 0
 foreach entry $trunks {
   lassign $entry name driven target
-  lassign [dict get $best_build $name] best_miss best_net best_target
-  if {$best_net eq [[lindex [dict get $built $name] 0] getName]} continue
-  build_trunk $name $driven $best_target [list 0.0 $::env(TOP_TRUNK_DELAY)] [$block findNet $best_net]
+  lassign [dict get $best_build $name] best_miss best_count
+  if {$best_count == [dict get $counts $name]} continue
+  dict set counts $name $best_count
+  build_trunk $name $driven $best_count
   incr restored
 }
 puts "top_cts_post: $restored trunks back to their best build"
+dict for {name count} $counts {
+  puts "top_cts_post: clktrunk_$name has $count repeaters"
+}
 
 # Gates and SRAM clock pins last, on the arrivals with the trunks in place,
 # their targets moved with the free registers' mean
 estimate_parasitics -placement
 set nets [tree_nets [$block findNet clk]]
 set shift [expr {[mean [dict get [register_arrivals] free]] - $free_mean}]
+
+# Hung straight on the tree, 15 of the tracker's clock gates took one net
+# that also clocks free registers (clknet_4_12_0_clk_spine_regs, then 19
+# pins, 43.5 fF, 81 ps of slew), and 38 another: the registers behind
+# those nets came up to 90 ps late, and the tracker's multiply-accumulate
+# missed setup by 35 ps at global routing (run top_pins_grt). Pins that
+# choose the same net are now taken in groups of at most TOP_HANG_GROUP_MAX
+# along x, and a group of TOP_HANG_GROUP or more hangs behind a clock
+# buffer of its own at its centre, whose input goes to the tree net for
+# the group's mean target less the buffer's delay.
+set chosen [dict create]
 foreach move $moves {
   lassign $move iterm target
-  puts "top_cts_post: [hang_at $iterm [expr {$target + $shift}] $nets]"
+  set target [expr {$target + $shift}]
+  set net [lindex [best_net $iterm $target $nets] 0]
+  lassign [$iterm getAvgXY] ok x y
+  dict lappend chosen [$net getName] [list $iterm $target $x $y]
 }
+set hang_count 0
+dict for {net_name pins} $chosen {
+  set pins [lsort -real -index 2 $pins]
+  set groups_of [expr {int(ceil([llength $pins] / double($::env(TOP_HANG_GROUP_MAX))))}]
+  set size [expr {int(ceil([llength $pins] / double($groups_of)))}]
+  for {set first 0} {$first < [llength $pins]} {incr first $size} {
+    set group [lrange $pins $first [expr {$first + $size - 1}]]
+    if {[llength $group] < $::env(TOP_HANG_GROUP)} {
+      foreach pin $group {
+        lassign $pin iterm target
+        puts "top_cts_post: [hang_at $iterm $target $nets]"
+      }
+      continue
+    }
+    set xs {}; set ys {}; set targets {}
+    foreach pin $group {
+      lassign $pin iterm target x y
+      lappend xs $x; lappend ys $y; lappend targets $target
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer "clkhang_$hang_count"]
+    $buffer setSourceType TIMING
+    place_buffer $buffer [mean $xs] [mean $ys]
+    set net [odb::dbNet_create $block "clkhang_${hang_count}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $group {
+      set iterm [lindex $pin 0]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    puts [format "top_cts_post: clkhang_%d drives %d clock pins that chose %s, targets %.1f to %.1f" \
+      $hang_count [llength $group] $net_name [tcl::mathfunc::min {*}$targets] [tcl::mathfunc::max {*}$targets]]
+    puts "top_cts_post: [hang_at [$buffer findITerm A] [expr {[mean $targets] - $::env(TOP_CLOCK_BUFFER_DELAY)}] $nets]"
+    incr hang_count
+  }
+}
+puts "top_cts_post: $hang_count clock buffers for groups of hung pins"
 
 estimate_parasitics -placement
 report_arrivals "gates and macros moved"
