@@ -246,8 +246,8 @@ dict for {gate times} $groups {
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 # Trunk buffers: with the same trunk to u_branch7 (five stages), BUFx12f
 # put the partition's clk pin 35.5 ps earlier than BUFx12, BUFx16f 20.2 ps
-# and BUFx24 8.2 ps later than BUFx12f (placement parasitics, run
-# top_pins_grt's tree database)
+# earlier and BUFx24 8.2 ps later (placement parasitics, run top_pins_grt's
+# tree database)
 set trunk_buffer [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
 if {$trunk_buffer eq "NULL"} {
   error "top_cts_post: no master $::env(TOP_TRUNK_BUFFER)"

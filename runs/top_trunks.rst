@@ -1,0 +1,88 @@
+.. ---------------------------------------------------------------------------
+.. top_trunks.rst  Top on the views of run branch_pins, trunks from the root
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Top: trunks from the root buffer's input (run top_trunks)
+=====================================================
+
+``make top-grt TOP_CORES=8 TOP_CPUS=0-7`` rebuilt the top's tree and
+global routing from the placement of run top_pins_grt, with the clock
+changes of commit 5d3b209, on the views of run branch_pins (partition
+insertion 236 ps). ``make top-route`` followed on the same thread count.
+
+Cause
+=====
+
+Run top_pins_grt ended its trunk rounds with every partition clocked 5 to
+54 ps after the free registers' mean, and global routing at -51.0 ps.
+Two causes were read from its tree database:
+
+- Each trunk was taken from the register tree net whose arrival suited its
+  target (clk_spine, clknet_0_clk_spine, clk_spine_regs and others), and
+  its first buffer loaded that net. A rebuilt trunk moved the arrivals of
+  the nets that the other trunks used, and the rounds did not settle: in a
+  trial on that placement with faster trunks, the worst miss went from
+  130.0 to 84.6 ps in two rounds and the partitions swung by up to 80 ps
+  between rounds.
+- Clock gates hung straight on tree nets loaded them: 15 of the tracker's
+  gates took clknet_4_12_0_clk_spine_regs, then 19 pins with 43.5 fF and
+  81 ps of slew, and 38 gates took one delay net. The free registers
+  behind those nets came late. The worst path at global routing (placement
+  parasitics in a probe, -35.2 ps) ran inside the tracker's multiply-
+  accumulate, launched from such a register about 155 ps after its capture
+  register's clock.
+
+A probe on the same database measured one trunk (u_branch7, five stages,
+186 um) with other masters: the partition's clk pin came 35.5 ps earlier
+with BUFx12f than with BUFx12, 15.3 ps earlier than with BUFx16f and 43.7
+ps earlier than with BUFx24. Taken from the root buffer's input net instead
+of clk_spine, the same trunk came 36.5 ps earlier.
+
+Fix (top_cts_post.tcl, commit 5d3b209)
+======================================
+
+- Every trunk starts at the root buffer's input net, before the register
+  tree, so that a trunk's load moves the tree and the trunks alike.
+- A trunk is a chain of BUFx12f, evenly spaced along its route; its delay
+  is set by the number of repeaters, at least as many as make the segments
+  nearest 60 um. Each round moves the count by the miss over the delay a
+  stage showed (at most 20 ps for an added stage), up to six rounds.
+- Gate and SRAM clock pins that choose the same tree net go in groups of
+  at most 10 along x; a group of three or more hangs behind a BUFx12 of its
+  own, whose input goes to the tree net for the group's mean target.
+
+After the tree (4_1_cts.log)
+============================
+
+- The rounds settled: worst miss 153.5, 53.7, 16.7, 12.1 and 9.3 ps in
+  rounds 1 to 5, when no trunk needed building again. The partition trunks
+  have 3 to 7 repeaters, the strip groups' 11 to 15.
+- Ten clkhang buffers took 71 gate pins (groups of 3 to 10).
+- Clock arrival at SS after the gates and SRAMs were moved (ps):
+
+  ======================  =================================
+  Free registers (7,839)  547.6 to 598.5, mean 572.1
+  Gated registers (5,522) 556.4 to 601.0, mean 575.6
+  u_branch0 to u_branch7  registers at 566.9 to 578.2
+  ======================  =================================
+
+  Every partition is within -5.2 to +6.1 ps of the free registers' mean
+  (5 to 54 ps late in run top_pins_grt); the gated registers' mean is
+  3.5 ps after it (24.0 ps).
+- Repair after the tree: setup -20.8 ps, TNS -223 ps (run top_pins_grt
+  -25.7 ps, TNS -419 ps); hold +22.0 ps; 13,572 and 1,237 hold buffers in
+  the two hold passes.
+
+Global routing (5_1_grt.log)
+============================
+
+- No overflow; M2 at 32.76% and M6 at 7.51% of their derated capacity.
+- top_grt_post.tcl: setup -43.8 ps (TNS -1,418 ps) before its repair and
+  -43.8 ps (TNS -1,393 ps) after; hold +6.5 ps. repair_design found 451
+  slew violations, resized 140 cells and inserted 318 buffers in 327 nets.
+- The worst paths at this stage were not read from the flow's own global
+  route. A probe that routed the database again with plain settings (not
+  the flow's layer adjustments, resistance-aware assignment or held nets)
+  read -609.6 ps on the TX input registers and was set aside as not
+  comparable.
