@@ -639,17 +639,20 @@ and the tree builder makes the top's register tree below that buffer.
 Registers in the north and south strips more than 20 um outside the spine
 are grouped by 50 um of strip, each group behind a BUFx16f at its centre
 whose subtree is built on a clock of its own. Each partition's clk pin gets
-a BUFx12 beside the pin. Each group buffer and each partition buffer is fed
-by a trunk of its own: a BUFx12 beside a tree net and a repeater every
-60 um, first along the spine or channel and then along the strip. The tree
-net is the one whose arrival plus the trunk's delay puts the registers
-behind the trunk (a partition's at the insertion delay that its timing view
-gives) at the mean arrival of the top's free registers. A trunk that misses
-that mean by more than 10 ps is built again from the delay it showed, at
-most three times, and keeps its best build. Each clock gate and SRAM clock
-pin moves to the tree net that puts its registers at that mean too. Every
-clock gate at the top is an ICGx4. The SRAM clock pins hang on the register
-tree.
+a BUFx12f beside the pin. Each group buffer and each partition buffer is
+fed by a trunk of its own, a chain of BUFx12f that starts at the root
+buffer's input net, ahead of the register tree, and runs first along the
+spine or channel and then along the strip. Its repeaters stand evenly, at
+least as many as make its segments nearest 60 um, and more where the
+registers behind the trunk (a partition's at the insertion delay that its
+timing view gives) would otherwise come before the mean arrival of the
+top's free registers. A trunk that misses that mean by more than 10 ps is
+built again with its repeater count moved by the miss, at most six times,
+and keeps its best build. Each clock gate and SRAM clock pin moves to the
+tree net that puts its registers at that mean too; where three or more
+such pins take one net, each group of up to ten hangs behind a BUFx12 of
+its own. Every clock gate at the top is an ICGx4. The SRAM clock pins hang
+on the register tree.
 
 9 Scan
 ======
