@@ -86,3 +86,25 @@ Global routing (5_1_grt.log)
   the flow's layer adjustments, resistance-aware assignment or held nets)
   read -609.6 ps on the TX input registers and was set aside as not
   comparable.
+
+Detailed routing (5_2_route.log, first iterations)
+==================================================
+
+``make top-route TOP_CORES=8 TOP_CPUS=0-7`` started from this global
+route with the route settings of the flow (END_ITERATION 4). The figures
+below were read from the route's log while it ran:
+
+=========  ==========  ========  =========================
+Iteration  Violations  Time      Memory at the end (MB)
+=========  ==========  ========  =========================
+0          25,323      1:33:20   37,630
+1          3,317       1:44:09   39,378 (41,141 at 90%)
+=========  ==========  ========  =========================
+
+The old routed top (run top_route) had 26,419 and 3,391 violations after
+the same iterations, in 1:05 and 1:15. This route ran about 1.4 times
+slower per iteration with the same violation counts; the repository's CI
+precheck ran beside it on cores 8 to 14 during the first 33 minutes of
+iteration 0, and iteration 1 ran alone. The rest of the route, the ECO
+stage, the finishing stage, the top's sign-off and the own checks on this
+top had not ended when this record was written.
