@@ -104,7 +104,7 @@ Iteration  Violations  Time      Memory at the end (MB)
 The old routed top (run top_route) had 26,419 and 3,391 violations after
 the same iterations, in 1:05 and 1:15. This route ran about 1.4 times
 slower per iteration with the same violation counts; the repository's CI
-precheck ran beside it on cores 8 to 14 during the first 33 minutes of
+precheck ran beside it on cores 8 to 14 for 33 minutes of
 iteration 0, and iteration 1 ran alone. The rest of the route, the ECO
 stage, the finishing stage, the top's sign-off and the own checks on this
 top had not ended when this record was written.
