@@ -87,24 +87,31 @@ Global routing (5_1_grt.log)
   read -609.6 ps on the TX input registers and was set aside as not
   comparable.
 
-Detailed routing (5_2_route.log, first iterations)
-==================================================
+Detailed routing (5_2_route.log)
+================================
 
-``make top-route TOP_CORES=8 TOP_CPUS=0-7`` started from this global
-route with the route settings of the flow (END_ITERATION 4). The figures
-below were read from the route's log while it ran:
+``make top-route TOP_CORES=8 TOP_CPUS=0-7`` routed from this global route
+with the route settings of the flow (END_ITERATION 4), in 4:39:07 with a
+peak of 42.6 GB:
 
-=========  ==========  ========  =========================
-Iteration  Violations  Time      Memory at the end (MB)
-=========  ==========  ========  =========================
-0          25,323      1:33:20   37,630
-1          3,317       1:44:09   39,378 (41,141 at 90%)
-=========  ==========  ========  =========================
+=========  ==========  ========  ==================
+Iteration  Violations  Time      Run top_route
+=========  ==========  ========  ==================
+0          25,323      1:33:20   26,419 (1:05)
+1          3,317       1:44:09   3,391 (1:15)
+2          1,919       0:43:16   1,939 (0:37)
+3          102         0:24:04   68 (0:18)
+4          41          0:10:39   9
+=========  ==========  ========  ==================
 
-The old routed top (run top_route) had 26,419 and 3,391 violations after
-the same iterations, in 1:05 and 1:15. This route ran about 1.4 times
-slower per iteration with the same violation counts; the repository's CI
-precheck ran beside it on cores 8 to 14 for 33 minutes of
-iteration 0, and iteration 1 ran alone. The rest of the route, the ECO
-stage, the finishing stage, the top's sign-off and the own checks on this
-top had not ended when this record was written.
+- The 41 markers left: 23 metal spacing, 7 shorts and 2 end-of-line on
+  M6, 3 spacing and 1 end-of-line on M4, 3 spacing on M5, 1 on M7 and one
+  V6 cut spacing. The shorts will fail lvs and routing; where they lie was
+  not yet read.
+- 1,204,654 um of wire (M2 204,996, M3 436,523, M4 150,292, M5 213,328,
+  M6 142,783, M7 56,731) and 1,125,737 vias. The antenna check of the
+  route found no violation.
+- The iterations ran about 1.3 to 1.4 times as long as in run top_route
+  with about the same violation counts; the repository's CI precheck ran
+  beside the route on cores 8 to 14 for 33 minutes of iteration 0, and
+  the later iterations ran alone.
