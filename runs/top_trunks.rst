@@ -115,3 +115,18 @@ Iteration  Violations  Time      Run top_route
   with about the same violation counts; the repository's CI precheck ran
   beside the route on cores 8 to 14 for 33 minutes of iteration 0, and
   the later iterations ran alone.
+
+ECO stage (5_4_route_eco.log)
+=============================
+
+``make top-final`` ran the ECO stage of commit 67b9693 on the routed
+database: no net needed renaming (108,044 routed signal nets). On the
+flow's own extraction (OpenRCX, the flow SDC, slow and fast corners):
+
+- Before the swaps: setup -70.9 ps (TNS -547.5 ps), hold -22.9 ps.
+- 48 cells moved to SLVT; every routed net was kept.
+- After the swaps: setup -61.5 ps (TNS -109.3 ps), hold -22.9 ps. The
+  worst endpoint after the swaps is a TX input register of the spine
+  (u_spine.u_tx_input.tx_data[1][24]), and 15 endpoints still miss.
+
+These are the flow's figures, not sign-off's.
