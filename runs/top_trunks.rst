@@ -130,3 +130,22 @@ flow's own extraction (OpenRCX, the flow SDC, slow and fast corners):
   (u_spine.u_tx_input.tx_data[1][24]), and 15 endpoints still miss.
 
 These are the flow's figures, not sign-off's.
+
+A probe on the ECO's database with the ECO's extracted parasitics
+(5_4_eco_in.spef, slow and fast corners) read the same -61.5 ps and
+-22.9 ps and named the endpoints:
+
+- Setup: 7 endpoints miss, three of them TX input registers of the spine
+  (-61.5, -32.9 and -8.8 ps) and four of the projector's accumulators
+  (-3.0 ps and less). On the worst path, txref_in[156] enters on the west
+  edge, its input buffer drives 73.1 fF, and the held crossing buffer
+  crossing_txref_in_156 takes 414.0 ps to reach the register in the
+  spine, whose clock arrives at 503.0 ps of the next edge. This is the
+  held crossing nets' open item (pimc_top:electrical), now on the
+  setup side.
+- Hold at FF: 82 endpoints miss, the worst the TX input registers
+  (u_spine.u_tx_input.tx_data, -22.9 to -13.5 ps among the first twelve)
+  and one scan input in the RX row 4 station (-20.1 ps).
+- The clk port's wire arrives at the input of wire10151 with 175.7 ps of
+  slew at SS; that buffer now drives the root buffer and the 24 trunks'
+  first buffers (59.5 fF).
