@@ -73,3 +73,4 @@ branch_pins,pimc_branch,signoff,15.4,0.000,10.4,0,0,9286.2,bcast pins every four
 top_pins_grt,pimc_top,grt,-51.0,-2.465,8.2,0,,,views of branch_pins; after the tree -25.7 ps and +22.0 ps; 14886 hold buffers; every partition's registers 5 to 54 ps after the free registers' mean; 448 slew violations before repair
 top_trunks_grt,pimc_top,grt,-43.8,-1.393,6.5,0,,,trunks from the root buffer's input with BUFx12f and delay by repeater count; partitions within -5.2 to +6.1 ps of the free registers' mean; after the tree -20.8 ps and +22.0 ps; 451 slew violations before repair
 top_trunks_route,pimc_top,route,,,,0,41,,detailed route to iteration 4 in 4:39:07 (peak 42.6 GB): 25323/3317/1919/102/41 violations; 7 shorts on M6
+top_trunks_signoff_partial,pimc_top,signoff,-84.2,,-13.5,0,41,,sign-off without the DRC deck (partial): 9 setup endpoints at TX inputs behind held crossing nets; 564 slew pins; 5 shorts; IR 1.75%/1.24%; gatesim 22 of 22

@@ -149,3 +149,44 @@ A probe on the ECO's database with the ECO's extracted parasitics
 - The clk port's wire arrives at the input of wire10151 with 175.7 ps of
   slew at SS; that buffer now drives the root buffer and the 24 trunks'
   first buffers (59.5 fF).
+
+Sign-off without the DRC deck (build/signoff/pimc_top_s7)
+=========================================================
+
+After ``make top-final`` (GDS assembled with the partition's GDS),
+``signoff run signoff/pimc_top.toml -j 8 --only`` every check but drc,
+bench, coverage, mutants, faults and record ran on the final database.
+It had not ended when this record was written; the checks that had:
+
+===========  =======  ====================================================
+Check        Verdict  Figure or cause
+===========  =======  ====================================================
+lock         PASS
+design       PASS
+size         OPEN     78,652 cells against 60,000 (signoff/pending)
+placement    PASS
+structure    PASS
+equiv        PASS
+grid         PASS
+crossings    PASS     8 of 8
+parasitics   PASS
+electrical   OPEN     564 pins over the 320 ps slew limit at SS, worst
+                      948 ps on held crossing nets (1,302 in run top_eco)
+slack        OPEN     setup -84.2 ps at SS on 9 endpoints, all TX inputs
+                      behind held crossing nets (-203.4 in run top_eco);
+                      hold -13.5 ps at FF on 24 endpoints (-26.6)
+corners      PASS
+macros       PASS
+gatesim      PASS     22 of 22 (0 of 22 in run top_eco)
+lvs          OPEN     5 shorts, at the route's M6 shorts
+rtl          PASS
+power        PASS
+ir           FAIL     only because the pending row pimc_top:ir was stale:
+                      1.75% on VDD and 1.24% on VSS against 2% (3.34% and
+                      3.27% in run top_eco); the row is removed
+===========  =======  ====================================================
+
+``make flat-timing`` ran beside it: func SS setup -108.7 ps (into
+partitions -54.4 ps, out of them +74.5 ps), hold +12.5 ps at SS; func FF
+hold -13.5 ps. The rest of the flat runs, the measurements and
+scan-shift-top had not ended when this record was written.
