@@ -184,9 +184,16 @@ power        PASS
 ir           FAIL     only because the pending row pimc_top:ir was stale:
                       1.75% on VDD and 1.24% on VSS against 2% (3.34% and
                       3.27% in run top_eco); the row is removed
+exceptions   PASS
+constrained  PASS
+sdc          PASS
+clocks       FAIL     only because the pending row pimc_top:clocks was
+                      stale: the clock-pin slew limit is met now that each
+                      SRAM has a clock buffer of its own; the row is removed
 ===========  =======  ====================================================
 
 ``make flat-timing`` ran beside it: func SS setup -108.7 ps (into
 partitions -54.4 ps, out of them +74.5 ps), hold +12.5 ps at SS; func FF
-hold -13.5 ps. The rest of the flat runs, the measurements and
-scan-shift-top had not ended when this record was written.
+hold -13.5 ps; shift SS passed. The rest of the flat runs, the
+measurements and scan-shift-top had not ended when this record was
+written.
