@@ -195,7 +195,8 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.hash $(TOP_WORK)/grt.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Scripted stage on the routed database (top_route_eco.tcl): it reads
+# Scripted stage on the routed database (top_route_eco.tcl): threshold-
+# voltage swaps for setup and hold on extracted parasitics. It reads
 # 5_3_fillcell.odb and writes 5_route.odb, so it can run again on its own
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/route.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" \
