@@ -7,13 +7,14 @@ PYTHON  ?= python3
 TAPS    ?= 3
 JOBS    ?= 4
 
-.PHONY: help test model-test cases function-branch function-top fourstate latency signoff
+.PHONY: help test model-test cases function-branch function-top fourstate latency exceptions signoff
 
 help:
 	@echo "make test        CI checks: model, function, flow through placement, early sign-off, floorplan"
 	@echo "make cases       regenerate tests/cases from the reference model (TAPS=$(TAPS))"
 	@echo "make fourstate   reset from unknown state under Icarus, with its fault trials"
 	@echo "make latency     broadcast, RX and through-bus latency under Icarus, with its fault trial"
+	@echo "make exceptions  proof of the shift mode's removal exception (Yosys), with its fault trial"
 	@echo "make signoff     both levels to GDS, then signoff and the project's own checks"
 
 # ---------------------------------------------------------------------------
@@ -45,6 +46,13 @@ fourstate:
 
 latency:
 	tests/latency/run.sh
+
+# ---------------------------------------------------------------------------
+# Proofs of timing exceptions
+# ---------------------------------------------------------------------------
+
+exceptions:
+	tests/exceptions/run.sh
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -97,7 +105,7 @@ layout-ci:
 	$(MAKE) ci-branch-place
 	$(MAKE) early-branch floorplan-check
 
-test: model-test fourstate latency
+test: model-test fourstate latency exceptions
 	$(MAKE) -j 4 --output-sync=target function-top function-branch layout-ci early-top
 
 # ---------------------------------------------------------------------------

@@ -85,3 +85,15 @@ set_output_delay {*}$register_side -min 0    [get_ports {reg_ack reg_rdata* scan
 # synchronizer flop outside the chains, so hold between them is not timed
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# ---------------------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------------------
+
+# In shift mode test_mode is 1, and each reset synchronizer passes its reset
+# pin straight to its output: its two flops drive nothing then, so removal
+# at their asynchronous pins is not timed. Hold from rst_n and reg_rst_n to
+# every other endpoint stays timed. Proved by tests/exceptions/run.sh: with
+# test_mode tied to 1 the synchronizer reduces to a wire.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] \
+    -to [get_pins {u_reset_tree.u_clk_reset_sync.stage*/RESETN u_reset_tree.u_reg_reset_sync.stage*/RESETN}]
