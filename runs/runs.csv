@@ -77,3 +77,4 @@ top_trunks_signoff_partial,pimc_top,signoff,-84.2,,-13.5,0,41,,sign-off without 
 top_trunks_signoff,pimc_top,signoff,-84.2,-0.182,-13.5,0,35,16613.2,complete sign-off SIGNOFF FAIL (levels only by a stale pending row); DRC 20 M4.W.2 and 15 at the M6 shorts (458 of 2288 windows); M6.W.2 gone; 7 shorts; routed-rule check ended by the kernel for memory
 top_guides_grt,pimc_top,grt,-39.2,-1.159,19.0,0,,,held crossing nets guided onto M6 and M7; slew repair with 20% margin (1157 found, 1094 buffers); hold repair to 25 ps at global route (471 buffers, RSZ-0064)
 top_guides_route,pimc_top,route,3.8,0.000,-22.7,0,1,,detailed route to iteration 8 in 3:59:55 on 10 threads (peak 44.8 GB): 25484/3254/1829/77/7/6/6/4/1; ECO 38 SLVT swaps; slack from the flow extraction after the ECO, not sign-off
+top_guides_signoff,pimc_top,signoff,3.8,0.000,-4.4,0,20,16742.5,complete sign-off SIGNOFF OPEN (24 passed); ECO hold swaps 525 LVT to RVT; hold -4.4 ps FF on 5 RX station paths; 45 slew pins SS; lvs pass; 1 M6 spacing; DRC 20 M4.W.2 at the R90 SRAM pins (458 of 2288 windows)

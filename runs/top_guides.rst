@@ -127,13 +127,163 @@ fast corners). These are the flow's figures, not sign-off's:
 The route's peak memory was 44.8 GB in iteration 1, against 47 GB in the
 machine, so nothing else of size may run beside it.
 
-5. Open
+5. First sign-off, before the hold swaps
+========================================
+
+The finish (``make top-final``, 10 threads) took about 15 minutes. Its own
+final report reads 11.24% of IR drop, as in run top_trunks: that report
+feeds the grid from every top strap with the stock settings, and is not
+sign-off's figure.
+
+``signoff run signoff/pimc_top.toml -j 8`` then ran on this database. It
+was stopped in its drc check, to make way for the hold swaps below, so it
+is no sign-off and was not recorded. The figures it had reached:
+
+- Setup met at every corner and mode. Run top_trunks missed by 84.2 ps at
+  the TX inputs.
+- Hold missed at FF by 15.6 ps on 22 endpoints, all short paths from the
+  RX row stations to the north RX stations (flop QN, one inverter, D),
+  where the capture clock comes through the north trunk 80 ps after the
+  launch clock from the spine tree. At SS it missed by 4.1 ps on 11 TX
+  input registers, and at TT by 7.2 ps on 5 RX station paths.
+- Removal in shift mode at SS missed by 3.8 ps from rst_n to the two flops
+  of the clk reset synchronizer.
+- lvs passed: the 5 shorts of run top_trunks are gone. Its pending row
+  was removed.
+- routing: one M6 spacing, VSS to clknet_0_u_spine.u_tracker.g_w[4].gated_clock
+  at (252.41, 302.78) um, the route's last marker. The rule check of every
+  tile finished this time.
+- Slew: 45 pins over the limit at SS, 19 at TT and 89 at FF (564, 383 and
+  more in run top_trunks). The worst, 621 ps at SS, is the input of a wire
+  buffer of the slew repair; the others are RX row and south station flop
+  outputs and the inputs of wire buffers on long station nets.
+
+6. Hold swaps in the ECO stage
+==============================
+
+Hold buffers would need another detailed route of the whole top, about
+four hours at 45 GB. A cell of the same footprint in a slower flavour
+needs none, so the ECO stage (top_route_eco.tcl) now ends with a hold
+step on the flow's extraction. For each endpoint below the hold margin it
+reads the path again, takes the data cell with the most setup slack
+outside the clock network, partitions and macros, and moves it one flavour
+slower (SLVT to LVT, LVT to RVT). A swap is undone when the cell's setup
+slack, the least over its pins, falls below 15 ps, or when it takes the
+slew on its net above 288 ps (90% of the limit) or makes one above it worse.
+Every swap is checked to keep the footprint, and the count of routed nets
+is checked after the swaps are written into the routed database.
+
+The first build swapped a clock leaf buffer, since OpenROAD lists a path's
+pins from the endpoint back and the step took the clock network for data.
+The pins are now put in order, and nets that the tree builder marked
+CLOCK are left out.
+
+The two builds compare as below. The first build's sign-off was stopped
+in its drc check, once its timing had been read; the second build's is
+the complete sign-off of section 7.
+
+======================================  ==============  ==============
+Figure                                  margin 6 ps,    margin 8 ps,
+                                        SPEF read once  SPEF per corner
+======================================  ==============  ==============
+Hold swaps                              326             525
+Flow: worst hold after the step         -5.5 ps         -5.5 ps
+Flow: endpoints still below 0           12              29
+Sign-off: hold at FF                    -5.4 ps (15)    -4.4 ps (5)
+Sign-off: hold at SS                    met             +13.1 ps
+Sign-off: hold at TT                    met             +11.5 ps
+Sign-off: removal in shift mode at SS   -3.8 ps         no check
+Sign-off: setup                         met             met
+======================================  ==============  ==============
+
+Read once into a session with two corners, the SPEF left the RX station
+paths above the 6 ps margin in the flow, where sign-off read them 5.4 ps
+short at FF. With the SPEF read into each corner by name the flow reads
+more endpoints below the margin, and with a margin of 8 ps the step
+swapped 525 cells: 314 BUFx12f, 129 HB4xp67, 35 INVx1, 27 SDFHx1 and
+20 others, all from LVT to RVT. No swap was undone for setup or slew. The
+flow's worst hold, -5.5 ps, is at the TX input registers, where both
+cells of the path are RVT already; sign-off reads those paths met.
+
+The 5 endpoints that still miss at FF are RX station paths whose flop and
+inverter are both RVT already, so no swap is left on them.
+
+The removal exception: in shift mode test_mode is 1, and each reset
+synchronizer passes its reset pin straight to its output, so its two flops
+drive nothing. The shift mode's SDC now sets no removal check from rst_n
+and reg_rst_n to those flops, and tests/exceptions/run.sh proves the
+premise in Yosys (with test_mode tied to 1 the synchronizer reduces to a
+wire), with a trial on a copy of the RTL without the bypass, which the
+proof rejects. Hold from those ports to every other endpoint stays timed.
+
+7. Complete sign-off
+====================
+
+``signoff run signoff/pimc_top.toml -j 8 --record`` on the final database
+of the second build (flow of commit 7e13b19, shift SDC of commit c1bbd7c,
+RTL and bench of commit 3cdbcbe) took 2:17 on cores 0 to 7. Its last
+lines:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 8230 s
+           fail rule/M4.W.2: 20 of 'Max. vertical width of M4 : 480nm' at (336.64, 412.98) in pimc_top, ...
+           note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN pimc_top (not signed off): 24 passed; open: size, routing, drc, slack, electrical
+
+Every miss stands under its pending row. Against the complete sign-off of
+run top_trunks:
+
+==============================  ====================  ====================
+Figure                          top_trunks            top_guides
+==============================  ====================  ====================
+Setup at SS                     -84.2 ps (9)          +3.8 ps
+Hold at FF                      -13.5 ps (24)         -4.4 ps (5)
+Hold at SS                      -6.1 ps (6)           +13.1 ps
+Removal, shift mode at SS       not listed            no check (exception)
+Slew pins at SS / TT / FF       564 / 383 / not kept  45 / 19 / 89
+lvs                             5 shorts              pass
+Routing rule check              7 M6 shorts, one      1 M6 spacing, every
+                                tile killed (memory)  tile checked
+DRC (458 of 2,288 windows)      20 M4.W.2, 15 at the  20 M4.W.2
+                                M6 shorts
+Static IR drop, VDD             1.75%                 1.75%
+Cell area                       16,613.2 um2          16,742.5 um2
+Wire length                     1.205 m               1.194 m
+Power                           311.3 mW              310.6 mW
+==============================  ====================  ====================
+
+The own checks on the final netlists and parasitics (``make flat-timing``,
+``make measure``, ``make scan-shift-top``, cores 8 to 14):
+
+- Flat timing: func SS setup -60.6 ps, all of it into partitions, on
+  u_spine.u_regs.cfg_wdata[12] to u_branch6/u_regs/request_data[12]. The
+  spine's INVx4 drives 344 um of M3, and the net takes 729.7 ps to the
+  partition's first hold buffer; top sign-off, on the partition's view,
+  reads the path met. FF hold -4.4 ps on the RX station paths that
+  sign-off reads too, and -0.9 ps into partitions (u_rx_row6 to
+  u_branch6's RX path). Shift SS met. Every trial was caught.
+- Measurements: plain channel 11.80 um against 10, SLVT share 1.84%,
+  clock skew across levels 175.3 ps, insertion 420.3 to 595.7 ps.
+- Scan shift: all 41 chains of the final netlists pass (1,926 cycles),
+  and the trial is caught.
+
+8. Open
 =======
 
-The finish and the sign-off of this run had not ended when this record
-was written. Hold at -22.7 ps on the flow's extraction is still to be
-read by endpoint. The
-held nets' wires and the hold at the TX inputs are to be read from the
-routed database and sign-off. Global routing's hold repair still timed
-the 121 formerly diverted held nets on their old, slower way, so hold at
-their TX input registers may come out worse than the repair read.
+- Hold at FF on 5 RX station paths (-4.4 ps), whose cells are all RVT
+  already. Either a hold buffer on each, which needs a route of the top,
+  or a later capture clock for the north RX stations' leaves, which moves
+  every path through those leaves.
+- Slew on 45 pins at SS: wire buffers of the slew repair on long station
+  nets, and the station flops that drive them. They need buffers or
+  larger drivers, so a route of the top.
+- The M6 spacing to the tracker's gated clock net, where run top_trunks
+  had its shorts.
+- M4.W.2 at the R90 delay SRAM's M4 supply pins, in every partition. The
+  partition's floorplan decides it.
+- Setup into partitions on the long M3 cfg nets in flat timing (-60.6 ps),
+  which the partition's view does not show at the top.
+- The plain channel (11.80 um) and the size estimate.
