@@ -105,13 +105,16 @@ early-top:
 	  -D branch_slow= -D branch_typ= -D branch_fast=
 
 # Global placement leaves a few cells inside the SRAM keep-out until they
-# are legalized, so CI holds the floorplan database to the targets
+# are legalized, so the keep-out is judged on the floorplan database and
+# the chains, which are stitched after global placement, on the placed one
 BRANCH_FP_ODB  = $(BRANCH_RESULTS)/2_floorplan.odb
 
 floorplan-check: ci-branch-place
 	CHECK_LEVEL=pimc_branch CHECK_ODB=$(BRANCH_FP_ODB) CHECK_CONFIG=$(BRANCH_CONFIG) \
 	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
-	tests/floorplan/run.sh $(BRANCH_FP_ODB)
+	CHECK_LEVEL=pimc_branch CHECK_ODB=$(BRANCH_GP_ODB) CHECK_CONFIG=$(BRANCH_CONFIG) CHECK_STAGE=global_place \
+	  openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+	tests/floorplan/run.sh $(BRANCH_FP_ODB) $(BRANCH_GP_ODB)
 
 layout-ci:
 	$(MAKE) ci-branch-place

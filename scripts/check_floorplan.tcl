@@ -72,9 +72,12 @@ proc insts_of {master_name} {
 # The partition's 54% holds for the routed database. The tree, the hold
 # buffers and repair add about five points after the floorplan, so the
 # floorplan and placed databases are held to 49.5% (specification 8.1).
+# CHECK_STAGE global_place is the database after global placement, where
+# the chains are stitched but cells still overlap the SRAM keep-out until
+# they are legalized.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "floorplan"}]
-if {$stage ni {floorplan final}} {
-  error "CHECK_STAGE is $stage, not floorplan or final"
+if {$stage ni {floorplan global_place final}} {
+  error "CHECK_STAGE is $stage, not floorplan, global_place or final"
 }
 
 if {$level eq "pimc_branch"} {
@@ -172,15 +175,21 @@ if {$level eq "pimc_branch"} {
         incr intruders
       }
     }
-    foreach inst [$block getInsts] {
-      if {$inst ne $sram && [$inst isPlaced] && [inside_keep_out [$inst getBBox] $keep_out]} {
-        incr intruders
+    set judged "rows or cells"
+    if {$stage eq "global_place"} {
+      set judged "rows"
+      puts "note  cells in the keep-out are judged on the floorplan and legalized databases"
+    } else {
+      foreach inst [$block getInsts] {
+        if {$inst ne $sram && [$inst isPlaced] && [inside_keep_out [$inst getBBox] $keep_out]} {
+          incr intruders
+        }
       }
     }
     if {$intruders} {
-      fail "$intruders rows or cells inside the [setting MACRO_ROWS_HALO_X] x [setting MACRO_ROWS_HALO_Y] um keep-out"
+      fail "$intruders $judged inside the [setting MACRO_ROWS_HALO_X] x [setting MACRO_ROWS_HALO_Y] um keep-out"
     } else {
-      pass "keep-out of [setting MACRO_ROWS_HALO_X] x [setting MACRO_ROWS_HALO_Y] um around [$sram getName] is clear"
+      pass "keep-out of [setting MACRO_ROWS_HALO_X] x [setting MACRO_ROWS_HALO_Y] um around [$sram getName] holds no $judged"
     }
 
     # Pins reached by M4 wires from the west: every pin centre on an M4 track
@@ -455,14 +464,56 @@ proc scan_loads {net} {
   return $found
 }
 
+# Clock port behind a net, through buffers, inverters and clock gates
+proc clock_root {net} {
+  if {[info exists ::clock_roots($net)]} {
+    return $::clock_roots($net)
+  }
+  set ::clock_roots($net) "a loop"
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$root eq "" && $driver eq ""} {
+    set root "no driver"
+  } elseif {$root eq ""} {
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      set next [$inst findITerm A]
+      if {[llength [$inst getITerms]] > 4} {
+        set next NULL
+      }
+    }
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      set root [$inst getName]
+    } else {
+      set root [clock_root [$next getNet]]
+    }
+  }
+  set ::clock_roots($net) $root
+  return $root
+}
+
 if {![llength $scan_flops]} {
   fail "no SDFH scan flops"
-} elseif {$stitched == 0} {
+} elseif {$stitched == 0 && $stage eq "floorplan"} {
   puts "note  [llength $scan_flops] scan flops, chains not stitched yet"
+} elseif {$stitched == 0} {
+  fail "[llength $scan_flops] scan flops and no chain stitched"
 } else {
   set on_chain 0
   foreach {clock first count} $chains {
     set lengths {}
+    set mixed   0
     for {set chain $first} {$chain < $first + $count} {incr chain} {
       set port [$block findBTerm "scan_in\[$chain\]"]
       if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -470,10 +521,19 @@ if {![llength $scan_flops]} {
         continue
       }
       set length 0
+      set foreign 0
       set loads  [scan_loads [$port getNet]]
       while {[llength $loads] == 1 && [string match *_p_odb__dbInst [lindex $loads 0]]} {
         set flop [lindex $loads 0]
         incr length
+        set clock_net [[$flop findITerm CLK] getNet]
+        set root [expr {$clock_net eq "NULL" ? "no clock" : [clock_root $clock_net]}]
+        if {$root ne $clock} {
+          if {!$foreign} {
+            fail "chain $chain holds [$flop getName], clocked from $root, not $clock"
+          }
+          incr foreign
+        }
         set loads [scan_loads [[$flop findITerm QN] getNet]]
         if {$length > [llength $scan_flops]} {
           break
@@ -483,6 +543,10 @@ if {![llength $scan_flops]} {
       if {[llength $loads] != 1 || ![string match *_p_odb__dbBTerm $end] || [$end getName] ne "scan_out\[$chain\]"} {
         fail "chain $chain from scan_in\[$chain\] does not end alone on scan_out\[$chain\]"
       }
+      if {$foreign > 1} {
+        fail "chain $chain holds $foreign flops not clocked from $clock"
+      }
+      incr mixed $foreign
       lappend lengths $length
       incr on_chain $length
     }
@@ -493,6 +557,9 @@ if {![llength $scan_flops]} {
         fail "$clock chains $lengths differ by more than one flop"
       } else {
         pass "$count $clock chains of $shortest to $longest flops"
+      }
+      if {!$mixed} {
+        pass "every flop on the $clock chains is clocked from $clock"
       }
     }
   }
