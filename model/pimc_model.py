@@ -41,6 +41,11 @@ RELEASE_DELAY = 4
 # Reads and tracker commands inside that window depend on the implementation's schedule.
 TRACKER_DONE = 13 + 240
 
+# Step 66 of an update, which ends at edge E0 + 81, reads BETA and DEN_MIN, and step 99, which
+# ends at E0 + 114, reads INV_BETA for all ten P' entries. A write done at the edge before the
+# step's last applies to that update and a later one to the next.
+PARAMETER_READS = ((15 + 66, ("beta", "den_min")), (15 + 99, ("inv_beta",)))
+
 # ---------------------------------------------------------------------------
 # Order of events on one edge
 # ---------------------------------------------------------------------------
@@ -50,15 +55,16 @@ TRACKER_DONE = 13 + 240
 
 RESET = 0
 TRACKER_END = 1
-TX_CAPTURE = 2
-COEFFICIENT_WRITE = 3
-BROADCAST = 4
-ESTIMATE = 5
-RECORD_LATCH = 6
-RX_CAPTURE = 7
-RX_TAKE = 8
-OUTPUT = 9
-REGISTER_WRITE = 10
+TRACKER_READ = 2
+TX_CAPTURE = 3
+COEFFICIENT_WRITE = 4
+BROADCAST = 5
+ESTIMATE = 6
+RECORD_LATCH = 7
+RX_CAPTURE = 8
+RX_TAKE = 9
+OUTPUT = 10
+REGISTER_WRITE = 11
 
 
 class PimcModel:
@@ -150,6 +156,7 @@ class PimcModel:
             "banks": [list(word) for word in spine.words],
             "running": spine.running,
             "flip_pending": spine.flip_pending,
+            "update": spine.update,
         }
 
     def record(self, branch, edge=None):
@@ -207,11 +214,16 @@ class PimcModel:
         self._schedule(edge + BROADCAST_DELAY, BROADCAST, self._broadcast, streams)
 
         if snapshot is not None:
-            result = self.spine.begin_update(snapshot)
-            self._schedule(edge + TRACKER_DONE, TRACKER_END, self._tracker_end, result)
+            update = self.spine.begin_update(snapshot)
+            for step, fields in PARAMETER_READS:
+                self._schedule(edge + step, TRACKER_READ, self._tracker_read, (update, fields))
+            self._schedule(edge + TRACKER_DONE, TRACKER_END, self._tracker_end, update)
 
-    def _tracker_end(self, edge, result):
-        self.spine.end_update(result)
+    def _tracker_read(self, edge, read):
+        self.spine.read_parameters(*read)
+
+    def _tracker_end(self, edge, update):
+        self.spine.end_update(update)
 
     def _register_write(self, edge, target, address, data):
         if self._in_reset(edge):

@@ -2,10 +2,12 @@
 # spine.py  Spine: history, basis, projector, registers
 # ---------------------------------------------------------------------------
 
+from dataclasses import replace
+
 from model.arithmetic import (complex_rnd_sat, conj_product, pack_sample, product, signed,
                               unpack_sample)
-from model.tracker import (DIRECTIONS, TERMS, TrackerParameters, diagonal_p, normalize_snapshot,
-                           tracker_update, unit_directions)
+from model.tracker import (DIRECTIONS, TERMS, TrackerInput, TrackerParameters, diagonal_p,
+                           normalize_snapshot, tracker_update, unit_directions)
 
 ANTENNAS = 8
 BANK_WORDS = 8
@@ -97,6 +99,7 @@ class Spine:
         self.W = unit_directions()
         self.P = diagonal_p(self.p0)
         self.busy = False
+        self.update = None
         self.deferred = []
         self.snapshots = 0
 
@@ -153,16 +156,25 @@ class Spine:
         return n, terms, streams, snapshot
 
     # tracker
+    # The parameters are copied at the snapshot, and BETA, DEN_MIN and INV_BETA
+    # again in the steps that read them. No run writes the others during an
+    # update.
     def begin_update(self, terms):
         self.snapshots += 1
         self.busy = True
         x = normalize_snapshot(terms)
-        if x is None:
-            return None
-        return tracker_update(self.W, self.P, x, self.parameters)
+        self.update = None if x is None else TrackerInput(self.W, self.P, x, replace(self.parameters))
+        return self.update
 
-    def end_update(self, result):
+    def read_parameters(self, update, fields):
+        if update is not None:
+            for field in fields:
+                setattr(update.parameters, field, getattr(self.parameters, field))
+
+    def end_update(self, update):
         self.busy = False
+        self.update = None
+        result = None if update is None else tracker_update(update.W, update.P, update.x, update.parameters)
         if result is None or result.skipped:
             self.status |= STATUS_UPDATE_SKIPPED
         else:

@@ -255,6 +255,37 @@ def test_flip_boundary():
     check(banks[0:8] != banks[8:16], "update left the shadow bank unchanged")
 
 
+def test_parameter_reads():
+    generator = random.Random(14)
+    samples = tx_samples(generator, 46)
+    snapshot = tx_edge(16)
+
+    # INV_BETA reaches the bank only through P, in the update of sample 32
+    def shadow_words(writes, later):
+        model = PimcModel(taps=4)
+        for edge, address, data in writes:
+            model.write(edge, SPINE, address, data)
+        feed_tx(model, samples)
+        if later:
+            return model.tracker_state(tx_edge(32) + 400)["banks"][0:8]
+        return model.tracker_state(snapshot + 400)["banks"][8:16]
+
+    # BETA, then DEN_MIN above the den sum, written around step 66, and
+    # INV_BETA around step 99
+    cases = [(0x04, [], 0x00E00000, 66),
+             (0x09, [(0, 0x04, 0x00080000), (0, 0x09, 0x10000000)], 0x0000FFFF, 66),
+             (0x05, [], 0x01200000, 99)]
+    for address, setup, new, step in cases:
+        later = step == 99
+        before = shadow_words(setup, later)
+        after = shadow_words(setup + [(1, address, new)], later)
+        check(before != after, f"register {address:#x} does not change the update")
+        check(shadow_words(setup + [(snapshot + 14 + step, address, new)], later) == after,
+              f"register {address:#x} written at E0 + {14 + step} missed by step {step}")
+        check(shadow_words(setup + [(snapshot + 15 + step, address, new)], later) == before,
+              f"register {address:#x} written at E0 + {15 + step} taken by step {step}")
+
+
 # ---------------------------------------------------------------------------
 # Branch
 # ---------------------------------------------------------------------------
@@ -462,9 +493,9 @@ def test_reset():
 # ---------------------------------------------------------------------------
 
 TESTS = [test_recip, test_rounding, test_basis_and_projection, test_tracker_rank_four,
-         test_tracker_rank_one, test_tracker_silent, test_flip_boundary, test_nlms_convergence,
-         test_update_inclusion, test_record_tie, test_clear_during_update, test_registers,
-         test_reset]
+         test_tracker_rank_one, test_tracker_silent, test_flip_boundary, test_parameter_reads,
+         test_nlms_convergence, test_update_inclusion, test_record_tie, test_clear_during_update,
+         test_registers, test_reset]
 
 
 def main():

@@ -37,6 +37,14 @@ class TrackerParameters:
 
 
 @dataclass
+class TrackerInput:
+    W: list
+    P: list
+    x: list
+    parameters: TrackerParameters
+
+
+@dataclass
 class TrackerResult:
     skipped: bool
     W: list

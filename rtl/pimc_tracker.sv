@@ -106,6 +106,7 @@ module pimc_tracker (
     logic       start_pending;
     logic       stop_pending;
     logic       stop_after_start;
+    logic       stop_after_load;
     logic       collecting;
     logic [7:0] step;
     logic [7:0] cycle_count;
@@ -296,6 +297,7 @@ module pimc_tracker (
     logic        b_from_column;
     logic        b_from_inv_beta;
     logic        b_from_g;
+    logic [31:0] step_inv_beta;
     logic        preload_from_x;
     logic        preload_from_p;
     logic        preload_from_w;
@@ -373,6 +375,12 @@ module pimc_tracker (
                            ((kind_next == OP_H) && p_conjugate_next);
         conj_b          <= (kind_next == OP_T) || (kind_next == OP_W);
         negate          <= (kind_next == OP_E) || (kind_next == OP_T);
+
+        // INV_BETA is read once for the ten P' operations, so that a register
+        // write never splits them
+        if ((kind_next == OP_P) && !b_from_inv_beta) begin
+            step_inv_beta <= inv_beta;
+        end
     end
 
     logic [3:0]  x_shift;
@@ -475,7 +483,7 @@ module pimc_tracker (
                  ({32{a_from_g}} & g_row_imag)  | ({32{a_from_e}} & e_port_imag);
         b_real = ({32{b_from_y}} & y_port_real)      | ({32{b_from_x}} & x_port_real) |
                  ({32{b_from_h}} & h_port_real)      | ({32{b_from_rho}} & rho) |
-                 ({32{b_from_column}} & h_column_real) | ({32{b_from_inv_beta}} & inv_beta) |
+                 ({32{b_from_column}} & h_column_real) | ({32{b_from_inv_beta}} & step_inv_beta) |
                  ({32{b_from_g}} & g_port_real);
         b_imag = ({32{b_from_y}} & y_port_imag)      | ({32{b_from_x}} & x_port_imag) |
                  ({32{b_from_h}} & h_port_imag)      |
@@ -572,6 +580,8 @@ module pimc_tracker (
 
     logic        den_raw_valid;
     logic [31:0] den_raw;
+    logic [31:0] den_beta;
+    logic [31:0] den_floor;
     logic [16:0] den_low;
     logic        den_sum_valid;
     logic [32:0] den_sum;
@@ -585,6 +595,8 @@ module pimc_tracker (
     // The sum with BETA is split over two cycles at bit 16. max(sat32(sum),
     // DEN_MIN) equals sat32(max(sum, DEN_MIN)), so the comparison is formed
     // beside the sum and only a selection follows it.
+    // BETA and DEN_MIN are read once, in the cycle of the den write, and that
+    // copy serves the later cycles, so a register write never splits them.
     // DEN_MIN can be programmed below 1, so the denominator is also held at 1
     // or above to keep it inside the reciprocal's range.
     always_ff @(posedge clk) begin
@@ -594,13 +606,17 @@ module pimc_tracker (
         den_raw_valid <= (write_kind == OP_DEN);
         den_raw       <= result_real;
         den_low       <= {1'b0, beta[15:0]} + {1'b0, result_real[15:0]};
+        if (write_kind == OP_DEN) begin
+            den_beta  <= beta;
+            den_floor <= den_min;
+        end
 
-        margin            = {{2{beta[31]}}, beta} + {{2{den_raw[31]}}, den_raw} - {{2{den_min[31]}}, den_min};
+        margin            = {{2{den_beta[31]}}, den_beta} + {{2{den_raw[31]}}, den_raw} - {{2{den_floor[31]}}, den_floor};
         den_sum_valid     <= den_raw_valid;
-        den_sum           <= {{beta[31], beta[31:16]} + {den_raw[31], den_raw[31:16]} + {16'd0, den_low[16]}, den_low[15:0]};
+        den_sum           <= {{den_beta[31], den_beta[31:16]} + {den_raw[31], den_raw[31:16]} + {16'd0, den_low[16]}, den_low[15:0]};
         den_below_minimum <= 1'(margin >> 33);
 
-        bounded     = den_below_minimum ? {den_min[31], den_min} : den_sum;
+        bounded     = den_below_minimum ? {den_floor[31], den_floor} : den_sum;
         recip_valid <= den_sum_valid;
         if (bounded[32] || bounded[31:0] == 32'd0) begin
             recip_input <= 32'd1;
@@ -980,6 +996,8 @@ module pimc_tracker (
 
     // Commands wait for the end of an update or load and then act in order,
     // a STOP before a pending START, the START, and a STOP that came after it.
+    // A command in the idle cycle that takes the waiting ones acts after
+    // them, and a START then merges with the load that begins.
     logic idle;
     logic stop_now;
     logic start_now;
@@ -997,6 +1015,7 @@ module pimc_tracker (
             start_pending    <= 1'b0;
             stop_pending     <= 1'b0;
             stop_after_start <= 1'b0;
+            stop_after_load  <= 1'b0;
             load_request     <= 1'b0;
             skipped          <= 1'b0;
             p_scaled         <= 1'b0;
@@ -1011,14 +1030,15 @@ module pimc_tracker (
 
             // Command queue
             if (idle) begin
-                stop_pending  <= 1'b0;
-                start_pending <= 1'b0;
+                stop_pending     <= 1'b0;
+                start_pending    <= 1'b0;
+                stop_after_start <= 1'b0;
                 if (start_now) begin
-                    stop_after_start <= stop_after_start || (cmd_stop && start_pending);
+                    stop_after_load <= (stop_after_start || (cmd_stop && start_pending)) && !cmd_start;
                 end
             end else begin
                 if (cmd_stop) begin
-                    if (start_pending && !cmd_start) begin
+                    if (start_pending) begin
                         stop_after_start <= 1'b1;
                     end else begin
                         stop_pending <= 1'b1;
@@ -1038,9 +1058,9 @@ module pimc_tracker (
             if (start_now) begin
                 loading <= 1'b1;
             end else if (load_done) begin
-                loading          <= 1'b0;
-                running          <= !stop_after_start;
-                stop_after_start <= 1'b0;
+                loading         <= 1'b0;
+                running         <= !stop_after_load;
+                stop_after_load <= 1'b0;
             end
 
             // Update

@@ -5,6 +5,7 @@
 
 import argparse
 import cmath
+import dataclasses
 import math
 import os
 import random
@@ -12,7 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-from model.pimc_model import PimcModel, pack_sample, product, unpack_sample  # noqa: E402
+from model.pimc_model import PimcModel, pack_sample, product, tracker_update, unpack_sample  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Clocks, as the bench drives them
@@ -139,6 +140,42 @@ def first_edge_after(moment):
     while edge_time(edge) <= moment:
         edge += 1
     return edge
+
+
+def host_index(edge):
+    """reg_clk edge after which the host raises a request that is due at a clk edge."""
+    index = max(0, int(math.floor((edge_time(edge) - REG_DRIVE_NS - REG_PHASE_NS) / REG_PERIOD_NS)))
+    while reg_time(index) + REG_DRIVE_NS < edge_time(edge):
+        index += 1
+    return index
+
+
+# A request raised after reg_clk edge i is taken by the front end at edge i + 1
+# and leaves the clk side's synchronizer at the second clk edge after that. A
+# spine register is written two clk edges later, and a COMMAND's START reaches
+# the tracker in the cycle that ends five edges later.
+def write_edge(index):
+    return first_edge_after(reg_time(index + 1)) + 3
+
+
+def start_edge(index):
+    return first_edge_after(reg_time(index + 1)) + 6
+
+
+# The host ends a transfer ten reg_clk edges after the one that raised reg_req,
+# plus the 0 to 2 edges for which it holds reg_req after the acknowledge, in
+# turn by transfer. A timed write gets that clk edge as its deadline, so a
+# write that starts late fails the run.
+def transfer_end(index, transfers):
+    return first_edge_after(reg_time(index + 10 + transfers % 3)) - 1
+
+
+def landing_index(edge, arrival):
+    """reg_clk edge whose request lands at a clk edge, or None at other phases."""
+    index = host_index(edge - 24)
+    while arrival(index) < edge:
+        index += 1
+    return index if arrival(index) == edge else None
 
 
 def saturate16(value):
@@ -345,6 +382,22 @@ class Scenario:
             self.label(text, start)
         self.op(OP_WRITE, start, fields=((SPINE << 8) | COMMAND, data, 0, 0, boundary + deadline, 0))
         self.event(model_edge, lambda model: model.write(model_edge, SPINE, COMMAND, data))
+
+    def timed_write(self, edge, address, data, arrival=write_edge, text=None):
+        """A spine write during traffic that lands at a clk edge.
+
+        reg_clk runs at exactly eight clk periods, so only one edge in eight
+        can be reached, and the phase of the traffic chooses which.
+        """
+        index = landing_index(edge, arrival)
+        assert index is not None, f"no reg_clk edge lands a write at clk edge {edge}"
+        start = first_edge_after(reg_time(index - 1) + REG_DRIVE_NS)
+        assert host_index(start) == index
+        if text:
+            self.label(text, start)
+        record = self.op(OP_WRITE, start, fields=((SPINE << 8) | address, data, 0, 0, 0, 0))
+        record["host_index"] = index
+        self.event(edge, lambda model: model.write(edge, SPINE, address, data))
 
     # -------------------------------------------------------------------
     # Traffic
@@ -572,10 +625,15 @@ class Scenario:
                                               (HEADER_WORKLOAD if self.workload else 0)
                                               | (HEADER_TEST_MODE if self.test_mode else 0)], 0)
         lines = [header]
+        transfers = 0
         for record in sorted(self.ops, key=lambda item: item["edge"]):
             if record["kind"] == OP_LABEL:
                 lines += self.label_lines(record["edge"], record["text"])
             else:
+                if "host_index" in record:
+                    record["fields"][4] = transfer_end(record["host_index"], transfers)
+                if record["kind"] in (OP_WRITE, OP_READ, OP_XFER_RESET):
+                    transfers += 1
                 fields = record["fields"][:6]
                 lines.append(self.op_line(record["kind"], record["flags"], record["edge"], fields, record["extra"]))
         lines.append(self.op_line(OP_END, 0, 0xFFFFFFFF, [0] * 6, 0))
@@ -983,10 +1041,15 @@ def run_tracker(taps):
     scenario.traffic(60, silent_source())
     scenario.registers([("r", branch_target(branch), COEF + 1) for branch in range(8)]
                        + [("w", branch_target(0), BRANCH_STATUS, 3), ("r", branch_target(0), BRANCH_STATUS)])
+    settled = {}
+    scenario.event(scenario.cursor, lambda model, e=scenario.cursor: settled.update(model.tracker_state(e)))
+
+    # Register writes and commands at the edges of an update
+    parameter_steps(scenario)
+    start_queue(scenario)
 
     def check(scenario):
-        model = scenario.model
-        state = model.tracker_state()
+        state = settled
         diagonal = [state["P"][i][i][0] for i in range(4)]
         print(f"  tracker P diagonal at the end {[round(value / 2 ** 24, 3) for value in diagonal]}")
         assert max(diagonal) <= 2 * q24(4.0)
@@ -1314,6 +1377,135 @@ def run_reset_cut(taps):
                 assert state["after"] == state["before"] + 1, "the update must run to its end"
     scenario.checks.append(check)
     return scenario
+
+
+def parameter_steps(scenario):
+    """Writes of BETA, DEN_MIN and INV_BETA around the step that reads each."""
+    source = realistic_source(scenario.rng)
+
+    # Register, its value before and after the write, the other writes after
+    # each reset and the edge that ends the step reading it. With BETA at
+    # 0x00080000 the den sum lies below DEN_MIN. INV_BETA scales all ten P'
+    # entries, steps 99 to 108.
+    cases = [
+        ("BETA", BETA, "beta", 0x00FD70A4, 0x00E00000, [], 81),
+        ("DEN_MIN", DEN_MIN, "den_min", 0x10000000, 0x0000FFFF,
+         [("w", SPINE, BETA, 0x00080000), ("w", SPINE, DEN_MIN, 0x10000000)], 81),
+        ("INV_BETA", INV_BETA, "inv_beta", 0x010295FB, 0x01200000, [], 114),
+    ]
+    # The first update from reset leaves rows 0 to 3 of W at the unit vectors
+    positions = [(k, 0) for k in range(4, 8)]
+    trials = []
+    for name, address, field, old, new, setup, read in cases:
+        offsets = (80, 81, 82) if read == 81 else (113, 114, 115, 119)
+        for offset in offsets:
+            release = scenario.reset(RESET_CLK, scenario.quiet_from(), 0.4,
+                                     text=f"{name} written at E0(16) + {offset}, step {offset - 15}")
+            scenario.spine_index = 0
+            scenario.cursor = release + 40
+            if setup:
+                scenario.registers(setup)
+
+            # Snapshot of sample 16 at a phase that lands the write at E0 + offset
+            start = max(scenario.cursor, scenario.last_sample + 2 * SAMPLE)
+            while landing_index(start + 16 * SAMPLE + offset, write_edge) is None:
+                start += 1
+            scenario.cursor = start
+            # INV_BETA reaches the words through P only in the next update,
+            # that of sample 32, which writes bank 0
+            second = field == "inv_beta"
+            first = scenario.traffic(46 if second else 20, source)
+            assert first == start
+            boundary = start + 16 * SAMPLE
+            found = [{}, {}]
+            for number in (0, 1) if second else (0,):
+                edge = boundary + 16 * SAMPLE * number
+                scenario.event(edge, lambda model, e=edge, f=found[number]: f.update(model.tracker_state(e)))
+            scenario.timed_write(boundary + offset, address, new)
+            bank = 0 if second else 8
+            reads = scenario.registers([("r", SPINE, PROJ + 4 * (bank + k) + j) for k, j in positions])
+            trials.append((name, field, old, new, offset, read, found, reads))
+
+    def check(scenario):
+        for name, field, old, new, offset, read, found, reads in trials:
+            update = found[0]["update"]
+            assert update is not None, "the snapshot of sample 16 must not be zero"
+
+            def words(**values):
+                result = tracker_update(update.W, update.P, update.x, dataclasses.replace(update.parameters, **values))
+                assert not result.skipped, "the update of sample 16 must not be skipped"
+                if found[1]:
+                    following = found[1]["update"]
+                    assert following is not None, "the snapshot of sample 32 must not be zero"
+                    result = tracker_update(result.W, result.P, following.x, following.parameters)
+                    assert not result.skipped, "the update of sample 32 must not be skipped"
+                return [pack_sample(result.words[k][j]) for k, j in positions]
+            before = words(**{field: old})
+            after = words(**{field: new})
+            seen = [record["fields"][2] for record in reads]
+            assert seen == (after if offset < read else before), \
+                f"{name} at E0 + {offset}: step {read - 15} must take the register whole, once"
+            assert before != after, f"{name}: both values give the same shadow words"
+            if field == "inv_beta":
+                continue
+
+            # Words of a read split over two cycles: the new high half of BETA
+            # with its old low half, or den at the new DEN_MIN
+            if field == "beta":
+                split = words(beta=(new & 0xFFFF0000) | (old & 0xFFFF))
+            else:
+                split = words(beta=-(1 << 31), den_min=new)
+            assert split != seen, f"{name} at E0 + {offset}: a split read gives the expected words"
+            if offset == 81:
+                assert split != before and split != after, f"{name}: a split read gives the words of one value"
+    scenario.checks.append(check)
+
+
+def start_queue(scenario):
+    """START, then STOP and START, the last around the idle cycle after an update."""
+    source = realistic_source(scenario.rng)
+    release = scenario.reset(RESET_CLK, scenario.quiet_from(), 0.4, text="START, STOP, START cases")
+    scenario.spine_index = 0
+    scenario.cursor = release + 40
+    scenario.traffic(40, source)
+
+    # The update of a snapshot at E0 requests its flip in the cycle that ends
+    # at E0 + 173, and the idle cycle after it takes the waiting commands.
+    # A transfer takes at least 88 cycles, so a third write cannot reach the
+    # tracker during the update that the first one met. The STOP and the last
+    # START share one write instead, and reach the tracker two cycles apart.
+    idle = 174
+    trials = []
+    for shift in range(-6, 2):
+        start = max(scenario.cursor, scenario.last_sample + 2 * SAMPLE)
+        while landing_index(start + idle + shift, start_edge) is None:
+            start += 1
+        scenario.cursor = start
+        scenario.align_index(0, source)
+        boundary = scenario.traffic(12, source)
+        assert (boundary - start) % 8 == 0
+        second = landing_index(boundary + idle + shift, start_edge)
+        first = start_edge(second - 14)
+        assert boundary + 16 <= first < boundary + idle
+        text = f"START, then STOP and START, the last in idle cycle {shift:+d}"
+        found = tracker_around(scenario, boundary)
+        scenario.timed_write(first, COMMAND, START, arrival=start_edge, text=text)
+        scenario.timed_write(boundary + idle + shift, COMMAND, STOP | START, arrival=start_edge)
+        status = scenario.registers([("r", SPINE, STATUS)])
+
+        # Three more snapshots from the W that the last START loaded
+        scenario.traffic(40, source)
+        later = scenario.registers([("r", SPINE, UPDATE_COUNT)]
+                                   + [("r", SPINE, PROJ + 4 * word + word % 4) for word in (4, 5, 12, 13)])
+        trials.append((shift, found, status[0], later[0]))
+
+    def check(scenario):
+        for shift, found, status, count in trials:
+            assert found["running"] and not found["pending"], "each case must start with the tracker at rest"
+            assert status["fields"][2] & (1 << 4), \
+                f"idle cycle {shift:+d}: the last START must leave the tracker running"
+            assert count["fields"][2] == found["before"] + 4, "the tracker must go on with its updates"
+    scenario.checks.append(check)
 
 
 def tracker_around(scenario, boundary):
