@@ -42,10 +42,10 @@ of the DFE's own format and have no valid bit. A word captured at cfr_dpd_in is
 driven on cfr_dpd_out three cycles later, in every cycle and whatever the
 resets do.
 
-TX samples must come exactly 16 cycles apart, or after a pause of at least 32
-cycles. RX samples of one branch must also come 16 cycles apart, at a fixed
-phase to the TX samples that the decimation chain sets. The TX and RX streams
-pause together.
+TX samples must come exactly 16 cycles apart, or at least 32 cycles after the
+previous one. RX samples of one branch must also come 16 cycles apart, at a
+fixed phase to the TX samples that the decimation chain sets. The TX and RX
+streams pause together.
 
 2 Partition ports
 =================
@@ -89,8 +89,9 @@ reg_ack rises, and must not raise reg_req again before reg_ack has fallen.
 
 Address bits 11:8 select the target: 0 for the spine and 1 to 8 for branches 0
 to 7. Other targets read zero and ignore writes. Bits 7:0 select a 32-bit
-register. An address that names no register reads zero and ignores writes.
-Bits of a register that are not listed read zero.
+register. An address that names no register reads zero and ignores writes. A
+write-only register reads zero. Bits of a register that are not listed read
+zero.
 
 Register accesses cross into the clk domain through two-flop synchronizers on
 the request and the acknowledge. Writes to registers that take effect at a
@@ -133,7 +134,8 @@ Address  Name             Access  Reset         Function
 0x08     YY_MIN           RW      0x00004000    Update threshold on y^H y (2^-10)
 0x09     DEN_MIN          RW      0x00100000    Lower bound of the gain denominator (2^-4),
                                                 taken as at least 1 LSB
-0x0A     TRACKER_CYCLES   RO      0             Length of the last update in cycles
+0x0A     TRACKER_CYCLES   RO      0             Length of the last update in cycles. A skipped
+                                                update leaves it unchanged.
 0x0B     SAMPLE_COUNT     RO      0             Samples accepted since reset, wrapping
 0x0C     UPDATE_COUNT     RO      0             Updates that requested a flip, wrapping
 0x10+k   INDEX            RW      see below     Staged index table entry k, k = 0 to 7
@@ -199,9 +201,9 @@ Address        Name               Access  Reset       Function
                                                       imaginary (p = 1), sign-extended from 24 bits
 =============  =================  ======  ==========  =====================================================
 
-A write to REFLECTION_DELAY is clamped to 1 to 256 - TAPS and a write to DELTA
-to at least 1. The clamped value is stored and read back, and the matching
-STATUS bit is set.
+Bits 8:0 of a REFLECTION_DELAY write are clamped to 1 to 256 - TAPS (0x200
+gives 1), and a write to DELTA is clamped to at least 1. The clamped value is
+stored and read back, and the matching STATUS bit is set. MU keeps bits 15:0.
 
 6 Requests that meet
 ====================
@@ -251,13 +253,13 @@ W1C write to STATUS and the same flag set by   The flag stays set.
 the hardware in one cycle
 Write to a staged table entry before COMMIT    Only the staging copy changes. The active table changes
                                                at the commit, all entries on one sample.
-COMMIT and sample in the same cycle            The table applies to the next sample after the commit.
+COMMIT and sample in one cycle, none pending   The table applies to the next sample after the commit.
 Staging write and the sample that applies a    A staging write done at or before that sample's E0 is
 pending COMMIT                                 applied with it. A later one stays staged until the next
                                                COMMIT.
-COMMIT while a commit is pending               One application, at the next accepted sample. A COMMIT
-                                               done at edge E0 + 1 of the sample that applies the pending
-                                               one is applied again to the following sample.
+COMMIT while a commit is pending               A COMMIT done at or before E0 of the sample that applies
+                                               the pending one merges with it, and one done at edge
+                                               E0 + 1 or later is applied again to the following sample.
 Read of STATUS, TERM_DELAY, SAMPLE_COUNT,      The value before or after the change. The order is free.
 UPDATE_COUNT or TRACKER_CYCLES while the
 hardware changes it
@@ -279,25 +281,35 @@ array are listed below.
 =============================================  =========================================================
 Case                                           Outcome
 =============================================  =========================================================
-Tracker flip request and projection            The flip applies at the start of the next projection of
-                                               a sample whose index is a multiple of 16.
+Tracker flip request and projection            The flip goes with the sample given in the specification,
+                                               section 5.1. A pending flip is taken at edge E0 + 7 of
+                                               the sample that applies it, where ACTIVE_BANK changes and
+                                               FLIP_PENDING clears.
 FLIP command while the tracker runs            Ignored, unless STOP is set in the same write.
 FLIP written with STOP while an update runs    The access waits until the tracker has stopped at the end
                                                of the update, then requests the flip.
-FLIP while FLIP_PENDING is set                 The two requests make one flip. If the pending flip is
-                                               applied in the cycle of the FLIP, a second flip follows at
-                                               the next snapshot sample. The order is free, so the host
-                                               must first see FLIP_PENDING clear.
+FLIP while FLIP_PENDING is set                 A FLIP performed before edge E0 + 7 of the sample that
+                                               applies the pending flip merges with it. One performed at
+                                               that edge or later leaves a second flip pending.
 STOP and START while an update or a START's    Both wait for its end and then act in the order written.
 load runs                                      STOP then START leaves the tracker running with the W that
                                                the START loads. START then STOP loads W and P and stops.
+                                               A command that reaches the tracker in the cycle that takes
+                                               the waiting ones acts after them, and a START there merges
+                                               with the load that begins.
 STOP while no update runs                      The tracker stops at the next edge. A snapshot whose terms
                                                are still arriving is dropped.
-START and a snapshot                           No snapshot is taken while the START loads W, from 12 to
-                                               20 cycles after the START takes effect, as the projector's
-                                               reads leave the array's read port free. TRACKER_RUNNING is
-                                               set when the load ends. A snapshot whose terms arrive
-                                               before then gives no update.
+START and a snapshot                           The load reads its first word in the first read-port cycle
+                                               that ends at edge S + 2 or later and that the projector
+                                               leaves free, where S is the edge at which the START takes
+                                               effect. It ends at edge S + 11 to S + 19, as the
+                                               projector's reads leave the port free, and no snapshot is
+                                               taken while it runs. During the load TRACKER_RUNNING keeps
+                                               the value it had when the START took effect, and PROJ
+                                               writes follow that value. A FLIP waits for the end of the
+                                               load and then follows TRACKER_RUNNING as the load leaves
+                                               it. TRACKER_RUNNING is set when the load ends. A snapshot
+                                               whose terms arrive before then gives no update.
 FLIP and START in one write                    START loads W from the bank that is active when its load
                                                begins, which is the bank before the flip.
 A flip applied during a START's load           The load keeps the bank of its first word.
@@ -330,8 +342,8 @@ cfg access while the branch processes a        The branch answers in the fixed t
 sample                                         never waits. CONTROL, REFLECTION_DELAY, MU, DELTA and
                                                CLEAR written at edge k + 1 apply from the first sample
                                                whose B0 is later than k + 1.
-Read of CONTROL, REFLECTION_DELAY, MU or       Returns the written value, clamped, at once, also before
-DELTA after a write                            the next sample makes it active.
+Read of CONTROL, REFLECTION_DELAY, MU or       Returns the value as stored (section 5) at once, also
+DELTA after a write                            before the next sample makes it active.
 Read of SAMPLE_COUNT at a sample boundary      Returns the count after edge k, which includes a sample
                                                registered at edge k.
 Estimate completion and RX sample              The RX sample captured at R0 takes record m if

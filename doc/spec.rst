@@ -103,12 +103,14 @@ F is always positive. The relative error of R * 2^-(s+16) is below 2^-15.
 3.1 TX input and history
 ------------------------
 
-txref_in is registered at the pins. The eight valid bits must agree. A cycle in
-which some but not all of them are set is dropped and sets TX_MISMATCH. A
-sample that arrives less than 16 cycles after the previous accepted one is
-dropped and sets TX_OVERRUN. Samples must otherwise come exactly 16 cycles
-apart, or after a pause of at least 32 cycles, in which the TX and RX streams
-pause together.
+txref_in is registered at the pins, and the eight valid bits must agree.
+Samples must come exactly 16 cycles apart, or at least 32 cycles after the
+previous one, and the TX and RX streams pause together. A cycle in which some
+but not all valid bits are set is dropped and sets TX_MISMATCH. A mismatched
+cycle is not a sample and never sets TX_OVERRUN. A sample that arrives less
+than 16 cycles after the previous accepted one is dropped and sets
+TX_OVERRUN. TX_MISMATCH and TX_OVERRUN are set, and SAMPLE_COUNT counts, at
+edge E0 + 1 of the cycle captured at E0 (section 5.1).
 
 The spine numbers accepted samples from 0 after each reset (the sample index
 n). Sample n is written into word n mod 256 of u_history, all eight antennas in
@@ -123,14 +125,14 @@ predate the reset are never used.
 The index table has eight entries. Entry k holds three antenna numbers a, b and
 c (0 to 7) and a term offset o of 0 to 15 samples. The table and the coarse
 delay C are written into a staging copy and applied together to the first
-sample accepted after a COMMIT command. The staging copy is applied as it
-stands when that sample is accepted, so a staging write between the COMMIT and
-the sample is applied with it.
-At the commit each term delay is formed
-as d_k = min(255, max(1, C + o_k)). TERM_DELAY reports d_k and a flag that is
-set when the sum was clamped, and STATUS.DELAY_CLAMPED is set when any entry
-was. Because d_k is at least 1 a read never meets the word being written, and
-because it is at most 255 it never wraps.
+sample whose E0 follows a COMMIT command. The staging copy is applied as it
+stands after that E0, so a staging write between the COMMIT and the sample is
+applied with it. The interface document, section 6.2, gives the cases in which
+a COMMIT meets a sample or another COMMIT. At the commit each term delay is
+formed as d_k = min(255, max(1, C + o_k)). TERM_DELAY reports d_k and a flag
+that is set when the sum was clamped, and STATUS.DELAY_CLAMPED is set when any
+entry was. Because d_k is at least 1 a read never meets the word being written,
+and because it is at most 255 it never wraps.
 
 3.3 Basis former
 ----------------
@@ -156,11 +158,11 @@ For each sample the projector forms four streams from the active bank,
   p_j(n) = sat16(rnd(sum over k of conj(W16[k][j]) * t_k(n), 14)), j = 0 to 3.
 
 A flip request makes the shadow bank active. A pending flip is applied to the
-projection of the next sample whose index is a multiple of 16 and whose E0
-follows the request, so
-one projection never mixes two sets and every flip lands on a snapshot
-boundary. The tracker raises a flip request when it has written a complete set,
-and the host can raise one with the FLIP command while the tracker is stopped.
+projection of the next sample whose index is a multiple of 16 (section 5.1),
+so one projection never mixes two sets and every flip lands on a snapshot
+boundary. The tracker raises a flip request when it has written a complete
+set, and the host can raise one with the FLIP command while the tracker is
+stopped.
 
 After every clk reset the array controller writes the unit vectors into all 16
 words before any projection or START can read them, bank 0 first. Word k of
@@ -210,8 +212,9 @@ steps below in order.
 The new directions are therefore used from the projection of sample s + 16 on,
 where s is the snapshot's sample. An update must end within 240 cycles of the
 snapshot being complete, which leaves a margin below the 256-cycle bound of the
-requirements. TRACKER_CYCLES holds the length of the last update in cycles,
-from the cycle after the snapshot is complete to the cycle of the flip request.
+requirements. TRACKER_CYCLES holds the length in cycles of the last update
+that requested a flip, from the cycle after the snapshot is complete to the
+cycle of the flip request.
 
 Reset sets W to the first four unit vectors (W[k][k] = 2^24 for k < 4, zero
 elsewhere), P to P0 times the identity, and the tracker to running. START
@@ -254,6 +257,9 @@ is latched. An RX sample is combined with the record that stands when it
 reaches the branch. The corrected output is
 
   o = sat16(rx - est) per part, when ENABLE is set, and o = rx otherwise.
+
+Until the first record after a reset is latched, an RX sample takes a zero
+record, so o = rx, and its update has zero taps and is counted.
 
 The RX sample that takes a record copies it into a second record, which holds
 it until that sample's coefficient update has ended. The next record can
@@ -310,10 +316,12 @@ The rules below follow from these edges.
 - Estimate m reads step i of the coefficients after edge B0(m) + 2 + i. An
   update with first write edge X writes step i at X + i, so estimate m
   includes the update exactly when X <= B0(m) + 2.
-- Register values that take effect at a sample boundary, and flips, are
-  applied at E0 in the spine and at B0 in the branch, to the first sample whose
-  edge follows the write.
-- ENABLE and FREEZE as they stand at R0 govern an RX sample.
+- Register values that take effect at a sample boundary are applied at E0 in
+  the spine and at B0 in the branch, to the first sample whose edge follows
+  the write.
+- A flip pending before the E0 of a sample whose index is a multiple of 16
+  goes with that sample.
+- ENABLE and FREEZE as they stand after edge R0 govern an RX sample.
 - CLEAR at B0 and a coefficient write at the same edge leave that tap at zero.
 
 5.2 Spine schedule
@@ -389,8 +397,14 @@ need it.
 The tracker uses one pipelined complex multiply-accumulate unit with a 72-bit
 carry-save accumulator, the reciprocal, and a small register file for x, W, P,
 y, h, g and e. A sequencer issues one operation per cycle, and each result is
-written 7 cycles after its issue. The issue steps are listed below, counted
-from the cycle after the eighth snapshot term.
+written 7 cycles after its issue. Step i is the cycle that ends at edge
+E0(s) + 15 + i, where s is the snapshot's sample. The flip request sets
+FLIP_PENDING, and TRACKER_CYCLES and UPDATE_COUNT change, at edge
+E0(s) + 15 + TRACKER_CYCLES. BETA and DEN_MIN are both read in step 66, in
+which the den sum is written, and the values read then serve the whole
+denominator step. INV_BETA is read once, in step 99, for all ten P' entries,
+and YY_MIN in step 62. P_MAX is compared as each new diagonal entry is
+written, 7 cycles after its issue. The issue steps are listed below.
 
 =========  ===========================================================
 Steps      Operation
@@ -408,7 +422,7 @@ Steps      Operation
 95-98      W' row 0
 99-108     P' = r(T INV_BETA), ten entries
 109-148    e_5, W' row 1, e_6, W' row 2, e_7, W' rows 3 to 7
-117        P halved if a new diagonal exceeded P_MAX
+117        P halved if flagged
 107-157    shadow word k, 9 cycles after W'[k][3]
 158        flip request
 =========  ===========================================================
@@ -505,9 +519,10 @@ reset meets a transfer.
   its own reset.
 - A request that the clk side has already accepted is performed even if
   reg_rst_n follows, and its acknowledge is discarded.
-- After reg_rst_n the front end accepts reg_req only after it has seen it low,
-  so a request held across reg_rst_n is dropped, and a host must reset its own
-  port together with reg_rst_n.
+- After reg_rst_n the front end takes a request only after it has sampled
+  reg_req low at reg_clk edge k + 2 or later (section 6.3). A request held
+  across reg_rst_n is therefore dropped, and a host must reset its own port
+  together with reg_rst_n.
 - The registers live in the clk domain. reg_rst_n alone resets only the front
   end, and every register keeps its value.
 
