@@ -42,9 +42,49 @@ synthesis database on the partition's old views, so the top now waits for
 the partition's views (commit 22b2207), and the run was started again from
 the partition's tree.
 
-3. Progress
-===========
+3. Restart on a new machine
+===========================
 
-The partition is being built again from its tree. The top follows once its
-views exist, then the sign-off of both levels and the own checks. The
-figures of the run are recorded here and in runs/signoff.csv when it ends.
+The machine was replaced between sessions, and the clone and its build
+folder were lost with it. The run was started again on 2026-12-27 from a new
+clean clone of main at commit 7f2ef0d, with ``make
+build/signoff/pimc_branch.status`` first, since the partition's inputs were
+unchanged. Before the partition's sign-off began, the clone was pulled to
+commit 5d428c2, which fixes the tracker's parameter reads and command queue
+in the spine and adds their bench cases. The partition's stage hashes do not
+change with it, and its sign-off runs the new bench.
+
+4. Partition
+============
+
+The partition was built from RTL to its views in 1 h 55 min (02:31 to 04:26
+on 8 threads, cores 0 to 7), with the tracker fix pulled in before its
+sign-off. The detailed route ended clean after iteration 6 (18,370, 2,403,
+1,527, 88, 5, 5, 0 markers). The ECO stage swapped 90 cells to SLVT, and the
+flow's extraction then read setup +15.4 ps and hold +8.2 ps. The tree step
+moved u_nlms/update_valid beside its own buffer, as in the first build.
+
+Its sign-off ended SIGNOFF PASS with 27 checks passed, clocks among them.
+lock was not applicable, because the lock was not in reach of the clone at
+the time; ``signoff lock`` passed in the clone once it was. The main figures
+are listed below.
+
+========================  =========================
+Figure                    Value
+========================  =========================
+Setup slack, SS           +15.4 ps
+Hold slack, FF            +10.1 ps (+24.5 ps at SS)
+Static IR drop            0.45% (3.15 mV)
+Router markers            0
+Judged DRC errors         0
+Utilization               53.81%
+Power (workload, TT)      28.56 mW
+Mutants killed            93.3%
+========================  =========================
+
+5. Top
+======
+
+The top was started at 04:26 on the new views, on 10 threads (cores 0 to 9).
+Its figures, its sign-off and the own checks are recorded here and in
+runs/signoff.csv when they exist.
