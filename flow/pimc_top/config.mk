@@ -228,7 +228,8 @@ export TOP_REPAIR_ITERATIONS  = 100
 
 # Repair at global route has no iteration bound in the flow, and the same
 # repair after the tree stalled on the multiplier paths for hundreds of
-# iterations, so timing is repaired once, after the tree (top_cts_post.tcl)
+# iterations, so it is off, and top_grt_post.tcl repairs with the bound of
+# the tree's repair (TOP_REPAIR_ITERATIONS)
 export SKIP_INCREMENTAL_REPAIR = 1
 # Layer assignment by wire resistance. With the same tree database, global
 # routing gave -11.1 ps of setup (TNS -75.4 ps) with it and -43.6 ps (TNS

@@ -561,6 +561,11 @@ estimate_parasitics -placement
 
 # Setup repair is bounded, since it stalled after 84 iterations on
 # multiplier depth. Hold repair runs to its end whatever the bound.
+# The first pass can spend its bound on the station and through-bus paths
+# between the trunks and the spine's tree: in the run of record it went from
+# -94.6 ps (TNS -56.8 ns) to -67.6 ps with 67 multiplier endpoints left, and a
+# second pass of the same bound closed them on that database.
+repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 # One pass visits each endpoint once: with 7,066 endpoints short it ended

@@ -4,9 +4,9 @@
 
 # Placement's repair saw straight wires and buffered them over partitions,
 # where legalization moved the buffers away. Extracted, 1,302 pins of the
-# routed top broke the slew limit (run top_eco). Setup repair stays after
-# the tree (SKIP_INCREMENTAL_REPAIR). The design rules and hold are
-# repaired here, on the layers that global routing gave each net.
+# routed top broke the slew limit (run top_eco). The flow's own unbounded
+# repair is off (SKIP_INCREMENTAL_REPAIR). The design rules, setup and hold
+# are repaired here, on the layers that global routing gave each net.
 estimate_parasitics -global_routing
 puts "top_grt_post: before repair"
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/5_1_grt_drv_before.rpt
@@ -47,6 +47,9 @@ report_worst_slack -min -digits 1
 # on 24 north RX station inputs, whose strip group trunks scale less from SS
 # to FF than the spine's tree (run top_trunks). Hold is repaired once more
 # here, to the same margin, on the global route's parasitics.
+# Setup gets one bounded pass first. The run of record read -87.7 ps here
+# (TNS -2.35 ns) on the multiplier paths that the tree's repair had left.
+repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 repair_timing_helper -hold -max_iterations $::env(TOP_REPAIR_ITERATIONS)
 global_route -start_incremental
 source [file join [file dirname [info script]] top_off_macros.tcl]
