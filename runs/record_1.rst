@@ -82,9 +82,60 @@ Power (workload, TT)      28.56 mW
 Mutants killed            93.3%
 ========================  =========================
 
-5. Top
-======
+5. Top, first build to global routing
+=====================================
 
 The top was started at 04:26 on the new views, on 10 threads (cores 0 to 9).
+Synthesis took 7 minutes, the floorplan 3 and placement 14. The floorplan
+check passed on the placed top, chains among them (8 clk chains of 1,681 to
+1,682 flops and one reg_clk chain of 91, each clocked from its own port).
+
+The tree's clock arrivals were close to run top_trunks' (free registers
+556.0 to 594.8 ps at SS, mean 573.8 ps, the partitions' registers at 569.4
+to 589.0 ps). Timing was not:
+
+====================================  ==============  ==============
+Figure                                top_margins     record, first
+====================================  ==============  ==============
+Setup after the tree's repair         +0.2 ps         -67.8 ps
+                                                      (TNS -1.11 ns)
+Hold after the tree's repair          +17.2 ps        +19.0 ps
+Setup at global routing, before       -21.8 ps        -87.9 ps
+repair
+Slew and long-wire repair buffers     2,285           2,125
+Setup after repair (TNS)              -29.9 ps        -87.7 ps
+                                      (-0.331 ns)     (-2.35 ns)
+Hold after its repair                 +6.1 ps         +15.0 ps
+Hold buffers                          15,424          15,314
+Overflow                              0               0
+====================================  ==============  ==============
+
+The tree's setup repair started at -94.6 ps with a TNS of -56.8 ns. Its
+first 100 iterations (TOP_REPAIR_ITERATIONS) went to the through-bus and RX
+station paths between the trunk-fed groups and the spine, and its flavour
+swaps then brought the TNS to -1.03 ns. It stopped with 67 endpoints short,
+all on multiplier paths inside the spine: u_basis's ab_im and ab_re sums,
+u_projector's accumulators and the tracker's MAC. The worst of them at
+global routing::
+
+    u_spine.u_basis.b_re[3] QN            637.8   (clock 562.8)
+    ten slew buffers in series             953.8
+    ... Booth and compressor cells
+    u_spine.u_basis.ab_im_sum[17] D       1586.1   required 1507.6, -78.6 ps
+
+Placement's repair leaves operand nets of 50 to 300 loads, driven by
+SDFHx1 flops, as chains of up to 15 buffers (414 nets with 5 or more in
+series on 3_4_place_resized.odb), and only the tree's repair shortens the
+paths through them. On a copy of the tree's database, one more setup pass
+with the same bound (placement parasitics, SS) took the worst slack from
+-67.8 ps to +0.1 ps in 48 s, with hold at +42.3 ps at SS. The tree's repair
+now runs two bounded setup passes, and global routing's repair gets one
+bounded setup pass ahead of its hold pass (commit 46c67d0). The detailed
+route that had started on the first global route was stopped, and the top
+was started again from its tree at 07:17.
+
+6. Top, second build
+====================
+
 Its figures, its sign-off and the own checks are recorded here and in
 runs/signoff.csv when they exist.
