@@ -81,3 +81,5 @@ top_guides_signoff,pimc_top,signoff,3.8,0.000,-4.4,0,20,16742.5,complete sign-of
 branch_upright,pimc_branch,signoff,15.2,0.000,7.7,0,0,,delay SRAM R0 in the north-east corner with the kit's abstract; route clean at iteration 6 in 1:15; 171 SLVT swaps; sign-off failed structure and equiv and rtl (scan_out[3] net kept the port's name) and electrical (5 pins at FF up to 0.3212 ns); slack and hold from the flow's extraction after the ECO
 top_margins_grt,pimc_top,grt,-29.9,-0.331,6.1,0,,,views of branch_pins with a 120 ps input slew limit; 6 um channels; north station hold guard of 45 ps; repair with 30% slew margin and 120 um wires (2285 buffers); 15424 hold buffers of which 12783 on scan inputs
 top_eco_route_try,trial,route,,,,,,,on a copy of top_guides: 5 delay cells and the M6 marker's clock net rerouted; incremental global route done; detailed route iteration 0 over the whole die stopped at 10% for memory, then ended by the kernel at 32.5 GB in a second attempt
+record_1_branch,pimc_branch,signoff,15.4,0.000,10.1,0,0,9287.5,run of record at 5d428c2 on a new machine; SIGNOFF PASS with 27 checks; route clean at iteration 6; IR 0.45%; 53.81%
+record_1_top_first,pimc_top,grt,-87.7,-2.353,15.0,0,,,run of record at 5d428c2; the tree's single bounded setup pass left 67 spine multiplier endpoints (-67.8 ps after the tree); 2125 repair and 15314 hold buffers; detailed route stopped; second setup passes added in 46c67d0
