@@ -132,7 +132,7 @@ with the same bound (placement parasitics, SS) took the worst slack from
 now runs two bounded setup passes, and global routing's repair gets one
 bounded setup pass ahead of its hold pass (commit 46c67d0). The detailed
 route that had started on the first global route was stopped, and the top
-was started again from its tree at 07:17.
+was started again from its tree at 06:41.
 
 6. Top, second build
 ====================
