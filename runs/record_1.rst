@@ -137,5 +137,11 @@ was started again from its tree at 06:41.
 6. Top, second build
 ====================
 
-Its figures, its sign-off and the own checks are recorded here and in
+In the flow, which repairs the slow and fast corners together, the second
+setup pass of the tree took the worst slack from -67.6 ps to -21.6 ps (TNS
+-70.4 ps, 8 endpoints, the worst on the tracker's MAC), and the tree's
+database read -25.0 ps of setup and +19.0 ps of hold after legalization.
+The hold passes inserted 13,908 and 1,169 buffers, as in the first build.
+Global routing, with its new setup pass, is running. Its figures, the
+detailed route, the sign-off and the own checks are recorded here and in
 runs/signoff.csv when they exist.
