@@ -142,6 +142,7 @@ setup pass of the tree took the worst slack from -67.6 ps to -21.6 ps (TNS
 -70.4 ps, 8 endpoints, the worst on the tracker's MAC), and the tree's
 database read -25.0 ps of setup and +19.0 ps of hold after legalization.
 The hold passes inserted 13,908 and 1,169 buffers, as in the first build.
-Global routing, with its new setup pass, is running. Its figures, the
+Global routing read -32.0 ps of setup before its repair (-87.9 ps in the
+first build), and its repair, with the new setup pass, is running. Its figures, the
 detailed route, the sign-off and the own checks are recorded here and in
 runs/signoff.csv when they exist.
