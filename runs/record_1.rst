@@ -142,7 +142,23 @@ setup pass of the tree took the worst slack from -67.6 ps to -21.6 ps (TNS
 -70.4 ps, 8 endpoints, the worst on the tracker's MAC), and the tree's
 database read -25.0 ps of setup and +19.0 ps of hold after legalization.
 The hold passes inserted 13,908 and 1,169 buffers, as in the first build.
-Global routing read -32.0 ps of setup before its repair (-87.9 ps in the
-first build), and its repair, with the new setup pass, is running. Its figures, the
-detailed route, the sign-off and the own checks are recorded here and in
-runs/signoff.csv when they exist.
+Global routing ended with no overflow at the figures below, the best of
+any top build at this stage.
+
+====================================  ==============  ==============
+Figure                                record, first   record, second
+====================================  ==============  ==============
+Setup after the tree's repair         -67.8 ps        -25.0 ps
+Setup at global routing, before       -87.9 ps        -32.0 ps
+repair
+Setup after slew and wire repair      -87.7 ps        -30.9 ps
+Setup after its setup pass            none            -7.4 ps
+Setup and TNS at the end              -87.7 ps,       -8.1 ps,
+                                      -2.35 ns        -17.6 ps
+Hold at the end                       +15.0 ps        +10.3 ps
+Repair and hold buffers               2,125, 15,314   2,156, 15,307
+====================================  ==============  ==============
+
+The detailed route started at 08:20 and cannot end in this session. It and
+the stages after it, the sign-off and the own checks are recorded here and
+in runs/signoff.csv when they exist.
