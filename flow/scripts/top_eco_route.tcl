@@ -2,12 +2,14 @@
 # top_eco_route.tcl  Hold buffers and marker nets routed again
 # ---------------------------------------------------------------------------
 
-# Runs after the flavour swaps of top_route_eco.tcl, on their database. A
-# hold endpoint that the swaps left below zero gets a delay cell ahead of
-# its data pin, and every signal net of a marker that the detailed route
-# left loses its wires. Only those nets are routed again, by an incremental
-# global route and a detailed route that keeps every other wire. With
-# nothing to mend, the database passes through unchanged.
+# Runs after the flavour swaps of top_route_eco.tcl, on their database.
+# Slew and capacitance are repaired on the extracted parasitics, a hold
+# endpoint that the swaps left below zero gets a delay cell ahead of its
+# data pin, and every signal net of a marker that the detailed route left
+# loses its wires. Only the nets of new, resized and marker cells are routed
+# again, by an incremental global route and a detailed route that keeps
+# every other wire. With nothing to mend, the database passes through
+# unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -76,7 +78,54 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "ECO route: [llength $ends] hold endpoints below 0 ps, $markers markers"
 
-if {![llength $ends] && ![llength $marker_nets]} {
+# ---------------------------------------------------------------------------
+# Design rules on the extracted parasitics
+# ---------------------------------------------------------------------------
+
+# Global routing repairs slew and capacitance on its own estimate with
+# TOP_GRT_SLEW_MARGIN percent in hand, yet detours of the detailed route
+# took long station nets and flop outputs of run top_guides up to 621 ps
+# against the 320 ps limit once extracted. repair_design mends them here on
+# the ECO's extraction, with TOP_ECO_DRV_MARGIN percent in hand for the
+# difference between this extraction and sign-off's. The nets of its new
+# and resized cells are routed again below.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc eco_drv_counts {} {
+  return [format "slew %d, capacitance %d" [sta::max_slew_violation_count] \
+            [sta::max_capacitance_violation_count]]
+}
+puts "ECO route design rules before: [eco_drv_counts] pins over the limit"
+report_check_types -max_slew -max_capacitance -violators -digits 3 \
+  > $::env(REPORTS_DIR)/5_5_eco_drv_before.rpt
+
+global_route -start_incremental
+repair_design -verbose -slew_margin $::env(TOP_ECO_DRV_MARGIN) \
+  -cap_margin $::env(TOP_ECO_DRV_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+
+# New and resized cells
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend changed $inst
+  }
+}
+if {[llength [$block getInsts]] < [dict size $masters] + $added} {
+  error "ECO route: repair_design removed cells"
+}
+puts "ECO route design rules: $added cells added, $resized resized"
+puts "ECO route design rules after, new nets unextracted: [eco_drv_counts] pins over the limit"
+
+if {![llength $ends] && ![llength $marker_nets] && ![llength $changed]} {
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
   puts "ECO route done"
   exit
@@ -87,13 +136,22 @@ if {![llength $ends] && ![llength $marker_nets]} {
 # ---------------------------------------------------------------------------
 
 remove_fillers
-global_route -start_incremental
 
 set dirty $marker_nets
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend dirty $net
+    }
+  }
+}
 set buffers 0
 set delay_cell [get_name [lindex [get_lib_cells */$::env(TOP_ECO_DELAY_CELL)] 0]]
 foreach end $ends {
+  # Found again by name: repair_design may have resized its cell
   lassign $end pin pin_name slack
+  set pin [get_pins $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] ok x y
   incr buffers
@@ -111,10 +169,12 @@ foreach end $ends {
 }
 puts "ECO route: $buffers delay cells, [llength [lsort -unique $dirty]] nets to route again"
 
-# Placed cells are locked while the new buffers are legalized
+# Placed cells are locked while the new and resized ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -137,6 +197,14 @@ foreach net [lsort -unique $dirty] {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
   -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION) -verbose 1
+if {[file exists $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
+  set left [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "ECO route: $left markers after the route, $markers before"
+} else {
+  puts "ECO route: the route wrote no marker report"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
