@@ -159,6 +159,57 @@ Hold at the end                       +15.0 ps        +10.3 ps
 Repair and hold buffers               2,125, 15,314   2,156, 15,307
 ====================================  ==============  ==============
 
-The detailed route started at 08:20 and cannot end in this session. It and
-the stages after it, the sign-off and the own checks are recorded here and
-in runs/signoff.csv when they exist.
+The detailed route that started at 08:20 was ended by the session's stop.
+
+7. Top, detailed route
+======================
+
+The clone and its build folder were still in place in the next session.
+The clone was pulled to commit ecaec7b, which changes only run records, and
+``make top-final TOP_CPUS=0-9 TOP_CORES=10`` started the detailed route
+again from the global route at 08:40. Before the ECO stage began, the clone
+was pulled to commit 399c212, whose ECO stage also repairs slew and
+capacitance on its extraction; the route's stage hash does not change with
+it.
+
+The route ended clean after iteration 7, in 5:03:05 on 10 threads, at a
+peak of 44.4 GB (45.5 GB for the whole step). Run top_guides ended after
+iteration 8 with one M6 spacing marker.
+
+=========  ==========  =============  ==========  =============
+Iteration  top_guides  time (10 thr)  record_1    time (10 thr)
+=========  ==========  =============  ==========  =============
+0          25,484      0:51:02        25,545      1:10:54
+1          3,254       1:11:56        3,186       1:40:59
+2          1,829       0:32:57        1,972       0:51:52
+3          77          0:19:59        56          0:29:22
+4          7           0:28:40        7           0:21:16
+5          6                          6           0:03:21
+6          6                          6           0:02:02
+7          4                          0           0:23:10
+8          1                          not run
+=========  ==========  =============  ==========  =============
+
+The ECO stage's extraction (the flow's, slow and fast corners) then read
+setup -31.7 ps with a TNS of -174.7 ps, and hold -24.5 ps. Its setup step
+moved 52 cells to SLVT: multiplier cells and operand flops of the spine's
+basis unit, the tracker's MAC and reciprocal, and four repair buffers. These
+are the flow's figures, not sign-off's.
+
+================================  ==============
+Figure (flow extraction)          record_1
+================================  ==============
+Setup before the ECO (TNS)        -31.7 ps (-174.7 ps)
+Setup after the SLVT swaps (TNS)  -11.9 ps (-11.9 ps), one endpoint
+Hold before the ECO               -24.5 ps
+Hold swaps, LVT to RVT            293 in 6 rounds
+Hold after the swaps              -6.3 ps, 15 endpoints below 0
+Slew before the ECO route         46 pins over 320 ps, worst 666.4 ps
+Capacitance before the ECO route  0 pins over
+================================  ==============
+
+The slew misses are the same kind as in run top_guides: the outputs of RX
+row station flops in u_rx_row6 and u_rx_row7, the wire buffers on their long
+nets, hold buffers on them, and scan inputs of RX south station flops. The
+ECO route (top_eco_route.tcl) then started with those 46 pins, the 15 hold
+endpoints and no marker.
