@@ -212,4 +212,7 @@ The slew misses are the same kind as in run top_guides: the outputs of RX
 row station flops in u_rx_row6 and u_rx_row7, the wire buffers on their long
 nets, hold buffers on them, and scan inputs of RX south station flops. The
 ECO route (top_eco_route.tcl) then started with those 46 pins, the 15 hold
-endpoints and no marker.
+endpoints and no marker, and stopped at once: the make that ran the stage
+had read the Makefile before commit 399c212, so its command passed no
+TOP_ECO_DRV_MARGIN. ``make top-final`` started the ECO stage again from the
+routed database at 14:15.
