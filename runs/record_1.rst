@@ -215,4 +215,11 @@ ECO route (top_eco_route.tcl) then started with those 46 pins, the 15 hold
 endpoints and no marker, and stopped at once: the make that ran the stage
 had read the Makefile before commit 399c212, so its command passed no
 TOP_ECO_DRV_MARGIN. ``make top-final`` started the ECO stage again from the
-routed database at 14:15.
+routed database at 14:15. Its swaps repeated the figures above. The ECO
+route's repair_design found 40 slew violations within the 10% margin and 122
+wires over 120 um, inserted 147 buffers on 134 nets and resized 12 cells,
+and left 4 pins over the limit on its estimate of the new nets. With the 15
+delay cells at the hold endpoints (-6.3 to -0.0 ps: 13 TX input registers
+of u_spine.u_tx_input and 2 flops of u_rx_north3), 339 nets lost their wires for the
+incremental route. Its iteration 0 runs over the whole die, and its
+markers rose from 63 at 10% to 782 at 30%.
