@@ -138,7 +138,7 @@ $(TOP_WORK)/route.hash: $(TOP_WORK)/grt.hash FORCE
 	$(call top_hash,$@,cat $<; $(call top_section,Detailed))
 
 $(TOP_WORK)/eco.hash: $(TOP_WORK)/route.hash FORCE
-	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/top_eco_route.tcl; \
+	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_eco_droute.tcl; \
 	  echo '$(TOP_ECO_DELAY_CELL) $(TOP_ECO_ROUTE_END_ITERATION) $(TOP_ECO_DRV_MARGIN)')
 
 $(TOP_WORK)/final.hash: $(TOP_WORK)/eco.hash FORCE
@@ -206,7 +206,8 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.hash $(TOP_WORK)/grt.done
 # capacitance repaired on the same extraction with TOP_ECO_DRV_MARGIN
 # percent in hand, a delay cell at each hold endpoint that the swaps left
 # below zero, and the nets of new and resized cells and of the detailed
-# route's last markers routed again (top_eco_route.tcl). It reads
+# route's last markers given an incremental global route (top_eco_route.tcl)
+# and a detailed route in a session of its own (top_eco_droute.tcl). It reads
 # 5_3_fillcell.odb and writes 5_route.odb, so it can run again on its own.
 TOP_ECO_DELAY_CELL          ?= HB1xp67_ASAP7_75t_L
 TOP_ECO_ROUTE_END_ITERATION ?= 10
@@ -218,7 +219,10 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/route.done
 	grep -q '^ECO done' $(TOP_WORK)/logs/asap7/pimc_top/base/5_4_route_eco.log
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) \
 	  TOP_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) TOP_ECO_DRV_MARGIN=$(TOP_ECO_DRV_MARGIN) \
-	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_edit
+	grep -q '^ECO edit done' $(TOP_WORK)/logs/asap7/pimc_top/base/5_5_eco_edit.log
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" TOP_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
+	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_droute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	grep -q '^ECO route done' $(TOP_WORK)/logs/asap7/pimc_top/base/5_5_eco_route.log
 	cp $(TOP_WORK)/results/asap7/pimc_top/base/5_5_eco_route.odb $(TOP_WORK)/results/asap7/pimc_top/base/5_route.odb
 	touch $@

@@ -221,5 +221,12 @@ wires over 120 um, inserted 147 buffers on 134 nets and resized 12 cells,
 and left 4 pins over the limit on its estimate of the new nets. With the 15
 delay cells at the hold endpoints (-6.3 to -0.0 ps: 13 TX input registers
 of u_spine.u_tx_input and 2 flops of u_rx_north3), 339 nets lost their wires for the
-incremental route. Its iteration 0 runs over the whole die, and its
-markers rose from 63 at 10% to 782 at 30%.
+incremental route. Its iteration 0 ran over the whole die, its markers
+rose from 63 at 10% to 2,189 at 80%, and after 59 minutes of the route the
+kernel ended the session at 49.0 GB, against 47 GB in the machine. That
+session also held both corners' extraction, the resizer and the global
+router, where the route stage's own session peaked at 44.4 GB. The ECO
+route is now two sessions: the edits and the incremental global route
+write 5_5_eco_edit.odb, and top_eco_droute.tcl loads only that database
+and runs the detailed route. The ECO stage runs again from the routed
+database in the next session.

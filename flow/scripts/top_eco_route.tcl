@@ -1,15 +1,17 @@
 # ---------------------------------------------------------------------------
-# top_eco_route.tcl  Hold buffers and marker nets routed again
+# top_eco_route.tcl  Slew repair, hold buffers and marker nets, ahead of the route
 # ---------------------------------------------------------------------------
 
 # Runs after the flavour swaps of top_route_eco.tcl, on their database.
 # Slew and capacitance are repaired on the extracted parasitics, a hold
 # endpoint that the swaps left below zero gets a delay cell ahead of its
 # data pin, and every signal net of a marker that the detailed route left
-# loses its wires. Only the nets of new, resized and marker cells are routed
-# again, by an incremental global route and a detailed route that keeps
-# every other wire. With nothing to mend, the database passes through
-# unchanged.
+# loses its wires. Only the nets of new, resized and marker cells lose
+# their wires and get an incremental global route here. The detailed route
+# that keeps every other wire runs in a session of its own
+# (top_eco_droute.tcl): in this one, with both corners' extraction, the
+# resizer and the global router loaded, it was ended by the kernel at
+# 49 GB. With nothing to mend, the database passes through unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -125,9 +127,16 @@ if {[llength [$block getInsts]] < [dict size $masters] + $added} {
 puts "ECO route design rules: $added cells added, $resized resized"
 puts "ECO route design rules after, new nets unextracted: [eco_drv_counts] pins over the limit"
 
+# The detailed route's session reads whether it has nets to route
+proc eco_edit_mark {route} {
+  set mark [open $::env(RESULTS_DIR)/5_5_eco_edit.txt w]
+  puts $mark "route $route"
+  close $mark
+}
 if {![llength $ends] && ![llength $marker_nets] && ![llength $changed]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
-  puts "ECO route done"
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_edit.odb
+  eco_edit_mark 0
+  puts "ECO edit done"
   exit
 }
 
@@ -195,17 +204,6 @@ foreach net [lsort -unique $dirty] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
-  -droute_end_iter $::env(TOP_ECO_ROUTE_END_ITERATION) -verbose 1
-if {[file exists $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]} {
-  set report [open $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
-  set left [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  puts "ECO route: $left markers after the route, $markers before"
-} else {
-  puts "ECO route: the route wrote no marker report"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
-puts "ECO route done"
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_edit.odb
+eco_edit_mark 1
+puts "ECO edit done, $markers markers before"
