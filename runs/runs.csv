@@ -85,3 +85,4 @@ record_1_branch,pimc_branch,signoff,15.4,0.000,10.1,0,0,9287.5,run of record at 
 record_1_top_first,pimc_top,grt,-87.7,-2.353,15.0,0,,,run of record at 5d428c2; the tree's single bounded setup pass left 67 spine multiplier endpoints (-67.8 ps after the tree); 2125 repair and 15314 hold buffers; detailed route stopped; second setup passes added in 46c67d0
 record_1_top_second,pimc_top,grt,-8.1,-0.018,10.3,0,,,run of record at 46c67d0; two bounded setup passes after the tree (-25.0 ps) and one at global routing (-30.9 to -7.4 ps); 2156 repair and 15307 hold buffers
 record_1_top_route,pimc_top,route,-31.7,-0.175,-24.5,,0,,run of record; detailed route from the second global route (46c67d0) clean after iteration 7 in 5:03:05 on 10 threads (peak 44.4 GB); slack from the ECO stage's extraction before its swaps; 52 setup swaps to SLVT
+eco_droute_trial,trial,route,,,,,,,split ECO route on a copy of the partition final database at a 40% slew margin: 227 buffers and 15 resized cells; edit session wrote the guides; route session at 6.6 GB at the start of iteration 0 and 21.4 GB with 2514 markers at its 70%; stopped before the end of the session
