@@ -139,7 +139,7 @@ $(TOP_WORK)/route.hash: $(TOP_WORK)/grt.hash FORCE
 
 $(TOP_WORK)/eco.hash: $(TOP_WORK)/route.hash FORCE
 	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_route_eco.tcl $(TOP_SCRIPTS)/top_eco_route.tcl $(TOP_SCRIPTS)/top_eco_droute.tcl; \
-	  echo '$(TOP_ECO_DELAY_CELL) $(TOP_ECO_ROUTE_END_ITERATION) $(TOP_ECO_DRV_MARGIN)')
+	  echo '$(TOP_ECO_ROUTE) $(TOP_ECO_DELAY_CELL) $(TOP_ECO_ROUTE_END_ITERATION) $(TOP_ECO_DRV_MARGIN)')
 
 $(TOP_WORK)/final.hash: $(TOP_WORK)/eco.hash FORCE
 	$(call top_hash,$@,cat $< $(TOP_SCRIPTS)/top_final.tcl $(wildcard $(PARTITION_GDS)); \
@@ -209,6 +209,13 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.hash $(TOP_WORK)/grt.done
 # route's last markers given an incremental global route (top_eco_route.tcl)
 # and a detailed route in a session of its own (top_eco_droute.tcl). It reads
 # 5_3_fillcell.odb and writes 5_route.odb, so it can run again on its own.
+# TOP_ECO_ROUTE = 0 keeps only the swaps, which change no footprint and need
+# no routing: 5_route.odb is then the swapped routed database. With 1 the
+# repair and the ECO route follow. At the top the ECO's detailed route
+# works over the whole die, as the route stage does (about five hours and
+# up to 44 GB here), so the default is 0 and the misses that only new
+# cells mend stay as pending rows (README, sign-off status).
+TOP_ECO_ROUTE               ?= 0
 TOP_ECO_DELAY_CELL          ?= HB1xp67_ASAP7_75t_L
 TOP_ECO_ROUTE_END_ITERATION ?= 10
 TOP_ECO_DRV_MARGIN          ?= 10
@@ -217,6 +224,7 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/route.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" \
 	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 	grep -q '^ECO done' $(TOP_WORK)/logs/asap7/pimc_top/base/5_4_route_eco.log
+ifeq ($(TOP_ECO_ROUTE),1)
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_HOLD)" TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) \
 	  TOP_ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) TOP_ECO_DRV_MARGIN=$(TOP_ECO_DRV_MARGIN) \
 	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_edit
@@ -225,6 +233,9 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/route.done
 	  run RUN_SCRIPT=$(TOP_SCRIPTS)/top_eco_droute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	grep -q '^ECO route done' $(TOP_WORK)/logs/asap7/pimc_top/base/5_5_eco_route.log
 	cp $(TOP_WORK)/results/asap7/pimc_top/base/5_5_eco_route.odb $(TOP_WORK)/results/asap7/pimc_top/base/5_route.odb
+else ifneq ($(TOP_ECO_ROUTE),0)
+	@echo "TOP_ECO_ROUTE must be 0 or 1, not '$(TOP_ECO_ROUTE)'"; exit 1
+endif
 	touch $@
 
 $(TOP_WORK)/final.done: $(TOP_WORK)/final.hash $(TOP_WORK)/eco.done
