@@ -68,16 +68,15 @@ DR-11  The station count of 2,500 cells leaves out  Moderate  Stations budgeted 
                                                                                                               sign-off size check
 DR-12  The partition closes at 54% only without     Moderate  First estimate of 130 x 65 um, re-derived from  make floorplan-check (cells, taps and
        taps, ring and scan.                                   the first synthesis.                            SRAM over the core), make measure on
-                                                                                                              the routed partition (53.82% in run
-                                                                                                              branch_pins)
+                                                                                                              the routed partition (53.81% in run
+                                                                                                              record_1)
 DR-13  132 RX pins per edge over an 8 um channel    Moderate  rx_in and rx_out pins spread over each side's   make top-check on the placed top (1,487
        exceed its M5 track count.                             partition column, stations in the strips.       ports on their edges in run
                                                                                                               top_pins_grt, whose placement run
                                                                                                               top_guides routed)
 DR-14  One scan port pair forces a 30,000-flop      Moderate  One scan_in and scan_out pair per chain,        make scan-shift (each chain traced to
-       chain across two clock domains.                        chains within one domain and level.             its one clock, 4 partition chains in
-                                                                                                              run branch_pins, 41 top chains in run
-                                                                                                              top_guides)
+       chain across two clock domains.                        chains within one domain and level.             its one clock, 4 partition chains and
+                                                                                                              41 top chains in run record_1)
 =====  ===========================================  ========  ==============================================  =========================================
 
 3 Second review
@@ -95,10 +94,10 @@ DR-15  Clamping only P's diagonal under rank-one    Serious   P is halved as a w
 DR-16  A late RX sample updates from a record       Serious   The RX sample that takes a record copies it     Bench run phases (RX phases 8 to 15,
        already reloaded with the next tap vector.             into a second record held until its update      late in the slot)
                                                               ends.
-DR-17  The top's IR-drop analysis has no load for   Serious   The top's analysis takes each partition's own   Top sign-off ir check of run top_guides,
-       the eight partitions, so the drop reads 4              power as the load at its supply pins.           each partition loaded with the 28.67 mW
-       times too low.                                                                                         of its own sign-off (run branch_pins),
-                                                                                                              1.75% on VDD against 2%
+DR-17  The top's IR-drop analysis has no load for   Serious   The top's analysis takes each partition's own   Top sign-off ir check of run record_1,
+       the eight partitions, so the drop reads 4              power as the load at its supply pins.           each partition loaded with the 28.56 mW
+       times too low.                                                                                         of its own sign-off in that run, 1.63%
+                                                                                                              on VDD against 2%
 DR-18  A request held across rst_n is never         Serious   The front end holds its internal request low    Bench run reset_transfer (rst_n in each
        acknowledged, and the port hangs.                      during clk reset and raises it again after.     cycle of a write, performed exactly once)
 DR-19  Starting the tracker after reset loads W     Serious   Both banks are written with the unit vectors    Bench run seed (START without seeding)

@@ -24,25 +24,21 @@ kept in runs/.
 ===========  ======================  ============================  ==============================
 Level        Database                Sign-off                      Commit (RTL, flow)
 ===========  ======================  ============================  ==============================
-pimc_top     run top_guides          SIGNOFF OPEN, 24 checks       3cdbcbe, 7e13b19
-                                     passed, 5 open
-pimc_branch  run branch_pins         SIGNOFF PASS, 27 checks       0ccb97e, c830acb
+pimc_top     run record_1            SIGNOFF OPEN, 27 checks       5d428c2, 41b77d0
+                                     passed, 2 open
+pimc_branch  run record_1            SIGNOFF PASS, 27 checks       5d428c2
                                      passed
 ===========  ======================  ============================  ==============================
 
-Both levels are being built again. The partition's delay SRAM now stands
-upright (R0) in the north-east corner of the partition's core, with its pins
-facing west (specification, section 8.1), where run branch_pins placed it
-R90 along the north edge. The channels beside the spine are now 6 um, which
-makes the top's die 514.404 x 430.38 um. Every figure below is from runs
-top_guides and branch_pins and describes their layouts. The partition's
-pins, outline and supply pitch do not change, and the top's pin plan keeps
-its order and edges.
+The partition's delay SRAM stands upright (R0) in the north-east corner of
+the partition's core, with its pins facing west (specification, section
+8.1), and the channels beside the spine are 6 um wide. Every figure below is
+from run record_1 unless a row names another run.
 
 2 Outline and orientation
 =========================
 
-The top's outline and its main regions are listed below (run top_guides).
+The top's outline and its main regions are listed below (run record_1).
 The block is designed for one orientation, R0, because each edge faces a
 given neighbour. A mirrored or rotated placement would put the buses on the
 wrong sides of the chip.
@@ -50,9 +46,9 @@ wrong sides of the chip.
 ==============================  ==========================================
 Item                            Value
 ==============================  ==========================================
-Die                             518.400 x 430.380 um, origin at lower left
+Die                             514.404 x 430.380 um, origin at lower left
 Core                            1.080 um inside the die on every side
-Spine                           x 216.176 to 306.176 um, full height
+Spine                           x 214.176 to 304.176 um, full height
 North neighbour                 DFE CFR output and fronthaul packer
 South neighbour                 Decimation chains and DPD input
 West neighbour                  TX reference source and register host
@@ -60,20 +56,20 @@ East neighbour                  Observation receiver (abutted, no signals)
 ==============================  ==========================================
 
 The partitions stand in four rows of two. Their places in the top are
-listed below (run top_guides). Each west instance is mirrored (MY), so that
+listed below (run record_1). Each west instance is mirrored (MY), so that
 the pins on the partition's west edge face the spine in both columns.
 
 ==========  ===========  ===================  ===================
 Instance    Orientation  Lower left (um)      Upper right (um)
 ==========  ===========  ===================  ===================
 u_branch0   MY           5.988, 320.304       208.164, 422.364
-u_branch1   R0           314.196, 320.304     516.372, 422.364
+u_branch1   R0           310.164, 320.304     512.340, 422.364
 u_branch2   MY           5.988, 216.240       208.164, 318.300
-u_branch3   R0           314.196, 216.240     516.372, 318.300
+u_branch3   R0           310.164, 216.240     512.340, 318.300
 u_branch4   MY           5.988, 112.224       208.164, 214.284
-u_branch5   R0           314.196, 112.224     516.372, 214.284
+u_branch5   R0           310.164, 112.224     512.340, 214.284
 u_branch6   MY           5.988, 8.160         208.164, 110.220
-u_branch7   R0           314.196, 8.160       516.372, 110.220
+u_branch7   R0           310.164, 8.160       512.340, 110.220
 ==========  ===========  ===================  ===================
 
 The partition itself is 202.176 x 102.06 um with its core 1.08 um inside.
@@ -91,7 +87,7 @@ Every signal pin is a 0.024 um wide rectangle 0.5 um deep, on M5 on the
 north and south edges and on M4 on the west edge, on the 0.048 um track
 grid of its layer. The pin plan is written by flow/scripts/top_pins.tcl,
 and the positions below were read from the final database of run
-top_guides. Within each group the bits are spread evenly, and bit 0, or the
+record_1. Within each group the bits are spread evenly, and bit 0, or the
 lowest bit of a branch, lies at the west or south end.
 
 The north edge (y = 430.380 um) carries the pins below. The south edge
@@ -105,11 +101,11 @@ rx_out, branch 6        230:198    6.780, 55.788       1.53
 rx_out, branch 4        164:132    57.324, 106.332     1.53
 rx_out, branch 2        98:66      107.868, 156.876    1.53
 rx_out, branch 0        32:0       158.412, 207.420    1.53
-cfr_dpd_in              263:0      217.356, 305.004    0.33, over the spine
-rx_out, branch 1        65:33      314.940, 363.948    1.53
-rx_out, branch 3        131:99     365.484, 414.492    1.53
-rx_out, branch 5        197:165    416.028, 465.036    1.53
-rx_out, branch 7        263:231    466.572, 515.580    1.53
+cfr_dpd_in              263:0      215.340, 302.988    0.33, over the spine
+rx_out, branch 1        65:33      310.956, 359.964    1.53
+rx_out, branch 3        131:99     361.500, 410.508    1.53
+rx_out, branch 5        197:165    412.044, 461.052    1.53
+rx_out, branch 7        263:231    462.588, 511.596    1.53
 ======================  =========  ==================  ======================
 
 Each branch's RX pins take a quarter of the x span of its own partition
@@ -144,7 +140,7 @@ The east edge has no pins. VDD and VSS are pins on M9 only (section 5.2).
 
 All signal pins of pimc_branch are on its west edge (x = 0), on M4, 0.24 by
 0.024 um. The groups are listed below from north to south, as read from the
-partition's abstract of run branch_pins. The bcast pins stand on every
+partition's abstract of run record_1. The bcast pins stand on every
 fourth M4 track and the others on every third (flow/scripts/branch_pins.tcl).
 In the mirrored copies the same edge faces east, towards the spine.
 
@@ -170,23 +166,23 @@ scan_out                3:0        48.972, 48.540
 ========
 
 The use of each metal layer is listed below, with the signal wire length
-that the final databases hold on it (runs top_guides and branch_pins, from
-their DEF). The top routes signals on M2 to M7 and the partition on M2 to
-M5. M1 carries only the cell pins and the rails.
+on it that the routing check of each level's sign-off measured on the final
+database of run record_1. The top routes signals on M2 to M7 and the
+partition on M2 to M5. M1 carries only the cell pins and the rails.
 
 =====  ===============================================  ===========  ===========
 Layer  Use                                              Top (mm)     Partition
                                                                      (mm)
 =====  ===============================================  ===========  ===========
 M1     Rails and cell pins                              0            0
-M2     Signals, rails                                   180.7        103.3
-M3     Signals                                          411.2        147.0
-M4     Signals, west-edge pins, SRAM pins and straps    127.3        73.1
-M5     Signals, supply straps, north and south pins,    200.0        7.6
+M2     Signals, rails                                   159.3        105.5
+M3     Signals                                          351.5        140.4
+M4     Signals, west-edge pins, SRAM pins and straps    118.1        89.7
+M5     Signals, supply straps, north and south pins,    158.2        7.1
        partition supply pins
-M6     Top signals, held crossing nets over the west    188.8        not used
+M6     Top signals, held crossing nets over the west    215.9        not used
        column, via stack pads
-M7     Top signals                                      86.5         not used
+M7     Top signals                                      153.1        not used
 M8     Supply mesh                                      none         not used
 M9     Supply mesh and the supply pins                  none         not used
 =====  ===============================================  ===========  ===========
@@ -204,7 +200,8 @@ Dharwad-PIMC Bus Plan lists.
 --------
 
 The block has one supply domain, VDD and VSS. The top's grid is built by
-flow/scripts/top_pdn.tcl and is listed below.
+flow/scripts/top_pdn.tcl. Its layers are listed below, as read from the
+special wires of the final database of run record_1.
 
 =============  ========  ========  ====================================================
 Layer          Width     Pitch     Placement
@@ -220,7 +217,7 @@ M9             1.6       10.0      A VDD and a VSS strap in each pitch, whole di
 
 Via stacks join M5 to M8 wherever they cross, over the top's rows, over the
 spine SRAMs and on the partitions' M5 supply pins, and M8 to M9. The
-partition has its own grid (run branch_pins): rails on M1 and M2, and 29 VDD
+partition has its own grid (run record_1): rails on M1 and M2, and 29 VDD
 and 29 VSS straps on M5, 0.12 um wide, one of each every 6.912 um, which
 are its supply pins. Its delay SRAM's M4 supply pins join the M5 straps
 through V4 vias.
@@ -230,7 +227,7 @@ through V4 vias.
 
 The supply enters through bumps on M9, placed by flow/scripts/top_bumps.tcl.
 Each bump is a 16 um pad that becomes a pin on every M9 strap of its own
-net under it. The bump array of run top_guides is listed below.
+net under it. The bump array of run record_1 is listed below.
 
 =====  =====  ===========================================  ===============
 Net    Bumps  Nominal centres (um)                         Pins on M9
@@ -254,18 +251,18 @@ rail is shared out as 2.0% for the top and 1.0% for the partition.
 =================  ============  ==========  ================  ================  ======
 Level              Run           Power       VDD drop          VSS drop          Limit
 =================  ============  ==========  ================  ================  ======
-pimc_branch        branch_pins   28.67 mW    2.57 mV, 0.37%    2.55 mV, 0.36%    1.0%
-pimc_top           top_guides    310.6 mW    12.2 mV, 1.75%    8.66 mV, 1.24%    2.0%
-Both levels                                  2.12%             1.60%             3.0%
+pimc_branch        record_1      28.56 mW    3.15 mV, 0.45%    2.86 mV, 0.41%    1.0%
+pimc_top           record_1      310.3 mW    11.4 mV, 1.63%    8.60 mV, 1.23%    2.0%
+Both levels                                  2.08%             1.64%             3.0%
 =================  ============  ==========  ================  ================  ======
 
 These figures are estimates. The activity comes from a testbench run
 without cell delays, so glitch power is left out, and the SRAMs' power is
 the specification's full-activity estimate (4 mW for each 256x128, 7 mW
-for the 256x256 and 1.5 mW for each 64x64). The list of
-feed points in the top's sign-off configuration holds 132 of the 143 VDD
-bumps (the east column at x 500 um is missing), so the top's VDD figure
-errs on the high side.
+for the 256x256 and 1.5 mW for each 64x64). The feed points in the top's
+sign-off configuration are three on each strap under each of the 143 VDD
+and 120 VSS bumps, and ``make signoff`` checks them against the bumps of the
+layout (scripts/power_sources.py) before the top's sign-off.
 
 6 Clocks
 ========
@@ -273,16 +270,16 @@ errs on the high side.
 The block has two clocks, asynchronous to each other. Both enter on the
 west edge, and every register uses the rising edge. Their entry points and
 the insertion delays at SS are listed below (``make measure`` on the final
-databases of runs top_guides and branch_pins, with 5% OCV).
+databases of run record_1, with 5% OCV).
 
 =========  ===========  ============  =============================  ===========
 Clock      Pin          Period        Insertion at SS                Skew
 =========  ===========  ============  =============================  ===========
-clk        y 215.196    1017.25 ps    420.3 to 575.9 ps, top         155.5 ps
+clk        y 215.196    1017.25 ps    422.2 to 572.2 ps, top         150.0 ps
                                       registers
-clk        y 215.196                  up to 595.7 ps, with the       175.3 ps
+clk        y 215.196                  up to 597.3 ps, with the       175.1 ps
                                       partitions' own trees
-reg_clk    y 212.988    8138 ps       184.0 to 235.6 ps              51.6 ps
+reg_clk    y 212.988    8138 ps       189.9 to 219.2 ps              29.2 ps
 =========  ===========  ============  =============================  ===========
 
 The clk wire runs along the gap between partition rows 1 and 2 to a root
@@ -290,17 +287,17 @@ buffer at the spine's west edge. Trunks of BUFx12f repeaters that start
 at that buffer's input feed each partition's clk pin and each 50 um group
 of strip registers, built so that their registers come near the mean
 arrival of the top's own registers (specification, section 8.3). Inside
-the partition the
-clock takes 219.7 to 329.5 ps at SS (run branch_pins, ``make measure``).
+the partition the clock takes 234.6 to 342.4 ps at SS (run record_1,
+``make measure``).
 The partition's timing views carry it as clock tree path arcs, listed
-below (run branch_pins).
+below (run record_1).
 
 ======  ==================  ==================
 Corner  Earliest (ps)       Latest (ps)
 ======  ==================  ==================
-SS      195.4               277.4
-TT      148.7               210.9
-FF      121.9               175.2
+SS      218.9               295.8
+TT      165.7               226.6
+FF      135.3               187.0
 ======  ==================  ==================
 
 The port budgets of section 9 count from the block's own clock arrival, so
@@ -364,8 +361,8 @@ shift      1        1          clk and reg_clk at 100 MHz from one tester source
 Scan is full scan with SDFH flops, stitched after placement. The four flops
 of the two reset synchronizers are the only flops outside the chains. The
 41 chains of the top are listed below, as the scan shift simulation of the
-final netlists of run top_guides traced them (``make scan-shift-top``,
-1,926 shift cycles, all chains passed). Each flop drives its successor from
+final netlists of run record_1 traced them (``make scan-shift-top``,
+1,938 shift cycles, all chains passed). Each flop drives its successor from
 QN, so a chain with an odd number of flops returns the complement of the
 bits shifted in.
 
@@ -374,8 +371,8 @@ Chains       Flops                       Clock    Output
 ===========  ==========================  =======  =============
 4b + c       1,150 each, chain c of      clk      as shifted in
              u_branchb (c = 0 to 3)
-32           1,669                       clk      complemented
-33 to 39     1,670 each                  clk      as shifted in
+32 to 38     1,681 each                  clk      complemented
+39           1,682                       clk      as shifted in
 40           91                          reg_clk  complemented
 ===========  ==========================  =======  =============
 
@@ -429,21 +426,20 @@ mode). The I/O budgets of the partition are written by ``make io-budget``.
 10 Macros and models
 ====================
 
-The block holds the eleven SRAM instances below. All come from the ASAP7
-kit's example memories, which have a LEF abstract and a Liberty view at the
-typical corner only, and no layout.
+The block holds the eleven SRAM instances below, placed as in run
+record_1. All come from the ASAP7 kit's example memories, which have a LEF
+abstract and a Liberty view at the typical corner only, and no layout.
 
 ==========================  ==================  ===========  ============================
 Instance                    Macro               Size (um)    Orientation and lower left
 ==========================  ==================  ===========  ============================
-u_spine.u_history.u_mem     fakeram7_256x256    33.25 x 84   R0, 244.551, 173.232 um
-u_spine.u_proj_lo.u_mem     fakeregfile_64x64   8.36 x 28    R0, 244.551, 261.216 um
-u_spine.u_proj_hi.u_mem     fakeregfile_64x64   8.36 x 28    R0, 244.551, 293.232 um
-u_branchb/u_delay/u_mem     fakeram_256x128     16.72 x 84   R90, 21.048, 84.240 um in
-                                                             the partition (run
-                                                             branch_pins), R0 in the
-                                                             north-east corner from the
-                                                             next build
+u_spine.u_history.u_mem     fakeram7_256x256    33.25 x 84   R0, 242.551, 173.232 um
+u_spine.u_proj_lo.u_mem     fakeregfile_64x64   8.36 x 28    R0, 242.551, 261.216 um
+u_spine.u_proj_hi.u_mem     fakeregfile_64x64   8.36 x 28    R0, 242.551, 293.232 um
+u_branchb/u_delay/u_mem     fakeram_256x128     16.72 x 84   R0, 184.356, 16.944 um in
+                                                             the partition, in the
+                                                             north-east corner of its
+                                                             core
 ==========================  ==================  ===========  ============================
 
 The flow and sign-off use the typical Liberty view at SS and at FF, with
@@ -462,34 +458,26 @@ old word. The kit does not characterize that case.
 11 Known misses
 ===============
 
-The items still open are listed below, each with its best figure and the
-run that measured it. They stand in signoff/pending, and none is waived.
+The items still open are listed below, each with its figure and the run
+that measured it. They stand in signoff/pending, and none is waived.
 
 ===================  ============================================================  ===========
 Item                 Figure                                                        Run
 ===================  ============================================================  ===========
-Hold at FF, top      -4.4 ps on 5 of 29,090 endpoints, RX row station to north     top_guides
-                     RX station, in both modes. Setup is met at every corner
-                     (+3.8 ps at SS)
-Slew, top            45 pins over the 320 ps limit at SS, 19 at TT and 89 at FF,   top_guides
-                     on long station nets and cfg read data
-Routing, top         One M6 spacing marker, VSS to a tracker gated clock at        top_guides
-                     252.41, 302.78 um
-DRC, top             20 M4.W.2 markers at the M4 supply pins of the R90 delay      top_guides
-                     SRAM, in every partition (458 of 2,288 windows drawn)
-Flat timing          Setup -60.6 ps at SS on the cfg write data into u_branch6.    top_guides
-                     Hold -4.4 ps at FF at the RX stations and -0.9 ps into
-                     u_branch6
-Plain channel        11.80 um beside u_branch7 against 10 um                       top_guides
-Size                 78,652 cells of the top's own logic against 60,000            top_guides
+Setup at SS, top     -11.9 ps on 1 of 29,337 endpoints, inside the tracker's MAC   record_1
+                     in the spine. Hold is met at every corner (+1.3 ps at FF)
+Slew, top            46 pins over the 320 ps limit at SS, 26 at TT and 4 at FF,    record_1
+                     on RX row and RX south station nets of branches 6 and 7
+Capacitance, top     One RX row station flop output in u_rx_row7 at 46.84 fF       record_1
+                     against 46.08 fF
+Flat timing          The same setup miss at SS. Across levels setup is +144.2 ps   record_1
+                     at SS and hold +10.9 ps at FF
 ===================  ============================================================  ===========
 
-The partition's sign-off in run branch_pins drew 47 of its 231 DRC windows,
-none of them at the SRAM's supply pins, which is why its M4.W.2 markers
-show only at the top. The upright SRAM of the new floorplan lays those
-pins along x again, as the kit draws them, which is meant to remove the
-markers, and has not been built yet. The flat timing across levels is
-reported in Dharwad-PIMC Flat Timing.
+The DRC deck ran on 458 of the top's 2,288 windows and on 47 of the
+partition's 231, as sign-off draws them, and found no judged marker in
+either. The windows it did not draw are not checked. The flat timing across
+levels is reported in Dharwad-PIMC Flat Timing.
 
 12 Rebuilding the views
 =======================

@@ -230,3 +230,150 @@ route is now two sessions: the edits and the incremental global route
 write 5_5_eco_edit.odb, and top_eco_droute.tcl loads only that database
 and runs the detailed route. The ECO stage runs again from the routed
 database in the next session.
+
+8. Top, ECO stage and finish
+============================
+
+The clone and its build folder were still in place in the next session,
+and ``make top-final`` started the ECO stage again at 17:04. It was stopped
+two minutes in, during its swaps. The ECO's detailed route reworks the
+whole die as the route stage does, which took five hours at up to 44 GB,
+and the top's sign-off takes about two more, so the ECO route and the
+sign-off could not both end within the session. The ECO stage now keeps
+only the swaps unless TOP_ECO_ROUTE = 1 (commit 41b77d0). The swaps change
+no footprint and need no routing. The clone was pulled to that commit and
+``make top-final TOP_CPUS=0-9 TOP_CORES=10`` ran the stage again from the
+routed database at 17:07.
+
+The swaps repeated the figures of section 7: 52 cells to SLVT for setup,
+293 from LVT to RVT for hold in 6 rounds, and on the flow's extraction
+setup -11.9 ps on one endpoint and hold -6.3 ps on 15 endpoints, 13 of them
+TX input registers behind two RVT input buffers that have no slower twin.
+Every one of the 113,067 routed signal nets kept its wires. The finish
+then filled the rows (20 s), wrote the final reports (9 min 57 s, 4.9 GB)
+and merged the GDS (46 s). The stage ended at 17:33.
+
+The layout of the final database is in runs/record_1_top.png (drawn by
+flow/scripts/top_image.tcl with IMAGE_ROUTING = 1, 600 pixels wide).
+
+.. image:: record_1_top.png
+   :width: 360
+   :alt: pimc_top of the run of record, routed, with its ECO swaps
+
+9. Top sign-off
+===============
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=14 TOP_CPUS=0-9
+TOP_CORES=10`` started the top's sign-off at 17:34, with the partition's
+stamp of section 4 in place. It ran for 5,517 s, most of it in drc (458 of
+the die's 2,288 windows), and ended SIGNOFF FAIL: 25 checks passed, slack
+and electrical were open under the rows of run top_guides, which were keyed
+to whole checks, and routing and drc failed only on their pending rows,
+under which nothing failed any more::
+
+    FAIL  routing      6 of 7 items passed, 3738 s
+            fail pending/*: nothing fails under the pending row pimc_top:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 5517 s
+            fail pending/*: nothing fails under the pending row pimc_top:drc: remove the row
+            note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+
+The route is clean at sign-off (0 violations, 0 shorts, 0 opens of 113,085
+signal nets), and the deck drew no judged marker: the M4.W.2 markers of the
+R90 SRAM's supply pins are gone with the upright SRAM, and the M6 spacing
+marker of run top_guides with the route that ended clean. The items left
+open are listed below.
+
+==============================  ====================================================
+Item                            Figure (first top sign-off)
+==============================  ====================================================
+setup/func/SS                   -11.9 ps on 1 of 29,337 endpoints, the tracker's
+                                MAC: b_real_1[0] QN through 18 buffers on two
+                                operand nets and an XNOR chain to real_staged[0][30]
+slew/func and slew/shift        46 pins over 320 ps at SS, 26 at TT, 4 at FF; worst
+                                666.4 ps at SS at u_rx_row7/wire28341/A
+capacitance/func and shift      1 pin, u_rx_row7/branch_rx_in[18] QN, 46.84 fF at SS
+                                against 46.08 fF
+==============================  ====================================================
+
+Each slew miss lies on a net of an RX row station in u_rx_row6 or u_rx_row7
+or of an RX south station in u_rx_south6 or u_rx_south7, apart from one
+TX input buffer (crossing_txref_in_17, 344.8 ps) and one partition scan
+input (u_branch2/scan_in[1], 124.7 ps against its pin's 120 ps). The hold
+buffers on those nets (hold30067, hold30052 and others) are absent from the
+tree's database and present in the global route's, so they come from the
+hold pass at global routing, which top_grt_post.tcl runs after its
+design-rule repair; nothing repaired those nets' slew after them. The other
+figures are listed below.
+
+==============================  ====================================================
+Figure                          Value (first top sign-off)
+==============================  ====================================================
+Setup at TT and FF              +195.3 ps, +239.1 ps
+Hold, func                      +3.6 ps at SS, +2.5 ps at TT, +1.3 ps at FF, each
+                                at a TX input register (txref_in[103] to
+                                u_spine.u_tx_input.tx_data[0][100])
+Shift mode                      setup +6.36 ns at SS, hold +1.3 ps at FF
+Static IR drop                  1.63% on VDD (11.4 mV at u_branch5), 1.23% on VSS,
+                                each partition loaded with its own sign-off's power
+Power (workload, TT)            310.3 mW, 252.2 mW of it in the partitions and SRAMs
+Clock skew, port skew           72.8 ps; 37.6 ps against 50.9 ps
+Clock slew at TT                35.7 ps against 60 ps
+Cells (size check)              78,864, buffers and ties aside
+Signal wire                     1,156 mm, 1,181,840 vias
+Judged DRC markers              0 on 458 of 2,288 windows; 216,950 markers in 16
+                                rules that stock blocks break too, not judged
+==============================  ====================================================
+
+The pending rows of the top were then keyed to the three items above
+(commit d9ff6b6), the rows of routing and drc removed, and the clone
+pulled to that commit. With the top's stamp moved aside, ``make
+build/signoff/pimc_top.status SIGNOFF_ARGS=--record SIGNOFF_JOBS=13`` ran
+the top's complete sign-off again from 19:10, beside the own checks.
+
+The second run ended at 20:42 with SIGNOFF OPEN: 27 checks passed, among
+them routing and drc, and slack and electrical open under the rows keyed to
+their items. Every figure of its report equals the first run's, apart from
+the RTL simulation's time::
+
+    SIGNOFF OPEN pimc_top (not signed off): 27 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+runs/signoff.csv holds the figures that this run recorded.
+
+10. Own checks
+==============
+
+The own checks of ``make signoff`` ran one at a time on core 14, from the
+end of the first top sign-off, and ``make measure`` ran a second time on
+core 12 beside them into a folder of its own, with the same figures. Their
+results are listed below.
+
+======================  ===========  ==================================================
+Check                   Verdict      Figures
+======================  ===========  ==================================================
+fourstate               PASS         no unknown control output in three scenarios;
+                                     three fault trials caught
+latency                 PASS         broadcast 3 cycles, RX 6, through bus 3, all
+                                     spreads 0; fault trial caught
+latency-flat            PASS         the same ranks on the final netlists; fault trial
+                                     caught
+scan-shift              PASS         partition 4 chains of 1,150 in 1,406 cycles; top
+                                     41 chains (50,340 flops) in 1,938 cycles; trials
+                                     caught
+flat-timing             FAIL         func SS setup -11.9 ps at the tracker MAC
+                                     endpoint, as in top sign-off; across levels setup
+                                     +144.2 ps into and +236.4 ps out of the
+                                     partitions (SS), hold +10.9 ps into them (FF);
+                                     func FF, shift SS and shift FF pass
+measure                 PASS         SLVT share 0.71% (partition), 3.59% (top); plain
+                                     channel 5.78 um; partition utilization 53.81%;
+                                     clk insertion 422.2 to 572.2 ps at the top's
+                                     registers, up to 597.3 ps with the partitions'
+                                     trees
+======================  ===========  ==================================================
+
+The flat setup across levels of run top_guides (-60.6 ps on a cfg write data
+net into u_branch6) is gone: the same class of path now has +144.2 ps at
+its worst. doc/flat_timing.rst and doc/io_budget.rst were generated from
+this run's final databases (``make flat-timing-table`` and ``make
+io-budget`` with IO_BUDGET_RUN = record_1).

@@ -75,14 +75,15 @@ top_trunks_grt,pimc_top,grt,-43.8,-1.393,6.5,0,,,trunks from the root buffer's i
 top_trunks_route,pimc_top,route,,,,0,41,,detailed route to iteration 4 in 4:39:07 (peak 42.6 GB): 25323/3317/1919/102/41 violations; 7 shorts on M6
 top_trunks_signoff_partial,pimc_top,signoff,-84.2,,-13.5,0,41,,sign-off without the DRC deck (partial): 9 setup endpoints at TX inputs behind held crossing nets; 564 slew pins; 5 shorts; IR 1.75%/1.24%; gatesim 22 of 22
 top_trunks_signoff,pimc_top,signoff,-84.2,-0.182,-13.5,0,35,16613.2,complete sign-off SIGNOFF FAIL (levels only by a stale pending row); DRC 20 M4.W.2 and 15 at the M6 shorts (458 of 2288 windows); M6.W.2 gone; 7 shorts; routed-rule check ended by the kernel for memory
-top_guides_grt,pimc_top,grt,-39.2,-1.159,19.0,0,,,held crossing nets guided onto M6 and M7; slew repair with 20% margin (1157 found, 1094 buffers); hold repair to 25 ps at global route (471 buffers, RSZ-0064)
-top_guides_route,pimc_top,route,3.8,0.000,-22.7,0,1,,detailed route to iteration 8 in 3:59:55 on 10 threads (peak 44.8 GB): 25484/3254/1829/77/7/6/6/4/1; ECO 38 SLVT swaps; slack from the flow extraction after the ECO, not sign-off
+top_guides_grt,pimc_top,grt,-39.2,-1.159,19.0,0,,,"held crossing nets guided onto M6 and M7; slew repair with 20% margin (1157 found, 1094 buffers); hold repair to 25 ps at global route (471 buffers, RSZ-0064)"
+top_guides_route,pimc_top,route,3.8,0.000,-22.7,0,1,,"detailed route to iteration 8 in 3:59:55 on 10 threads (peak 44.8 GB): 25484/3254/1829/77/7/6/6/4/1; ECO 38 SLVT swaps; slack from the flow extraction after the ECO, not sign-off"
 top_guides_signoff,pimc_top,signoff,3.8,0.000,-4.4,0,20,16742.5,complete sign-off SIGNOFF OPEN (24 passed); ECO hold swaps 525 LVT to RVT; hold -4.4 ps FF on 5 RX station paths; 45 slew pins SS; lvs pass; 1 M6 spacing; DRC 20 M4.W.2 at the R90 SRAM pins (458 of 2288 windows)
 branch_upright,pimc_branch,signoff,15.2,0.000,7.7,0,0,,delay SRAM R0 in the north-east corner with the kit's abstract; route clean at iteration 6 in 1:15; 171 SLVT swaps; sign-off failed structure and equiv and rtl (scan_out[3] net kept the port's name) and electrical (5 pins at FF up to 0.3212 ns); slack and hold from the flow's extraction after the ECO
 top_margins_grt,pimc_top,grt,-29.9,-0.331,6.1,0,,,views of branch_pins with a 120 ps input slew limit; 6 um channels; north station hold guard of 45 ps; repair with 30% slew margin and 120 um wires (2285 buffers); 15424 hold buffers of which 12783 on scan inputs
-top_eco_route_try,trial,route,,,,,,,on a copy of top_guides: 5 delay cells and the M6 marker's clock net rerouted; incremental global route done; detailed route iteration 0 over the whole die stopped at 10% for memory, then ended by the kernel at 32.5 GB in a second attempt
+top_eco_route_try,trial,route,,,,,,,"on a copy of top_guides: 5 delay cells and the M6 marker's clock net rerouted; incremental global route done; detailed route iteration 0 over the whole die stopped at 10% for memory, then ended by the kernel at 32.5 GB in a second attempt"
 record_1_branch,pimc_branch,signoff,15.4,0.000,10.1,0,0,9287.5,run of record at 5d428c2 on a new machine; SIGNOFF PASS with 27 checks; route clean at iteration 6; IR 0.45%; 53.81%
 record_1_top_first,pimc_top,grt,-87.7,-2.353,15.0,0,,,run of record at 5d428c2; the tree's single bounded setup pass left 67 spine multiplier endpoints (-67.8 ps after the tree); 2125 repair and 15314 hold buffers; detailed route stopped; second setup passes added in 46c67d0
 record_1_top_second,pimc_top,grt,-8.1,-0.018,10.3,0,,,run of record at 46c67d0; two bounded setup passes after the tree (-25.0 ps) and one at global routing (-30.9 to -7.4 ps); 2156 repair and 15307 hold buffers
 record_1_top_route,pimc_top,route,-31.7,-0.175,-24.5,,0,,run of record; detailed route from the second global route (46c67d0) clean after iteration 7 in 5:03:05 on 10 threads (peak 44.4 GB); slack from the ECO stage's extraction before its swaps; 52 setup swaps to SLVT
 eco_droute_trial,trial,route,,,,,,,split ECO route on a copy of the partition final database at a 40% slew margin: 227 buffers and 15 resized cells; edit session wrote the guides; route session at 6.6 GB at the start of iteration 0 and 21.4 GB with 2514 markers at its 70%; stopped before the end of the session
+record_1_top_final,pimc_top,final,-11.9,-0.012,1.3,0,0,17170,"run of record; ECO stage of swaps only (TOP_ECO_ROUTE = 0, commit 41b77d0): 52 cells to SLVT and 293 LVT to RVT, no routing change; top sign-off SIGNOFF OPEN with 27 checks passed (second complete run, after the rows were keyed to items in d9ff6b6); open: setup -11.9 ps on one tracker MAC endpoint, 46 pins over the slew limit at SS (26 TT, 4 FF), one pin over the capacitance limit; IR 1.63%; DRC 0 judged on 458 of 2288 windows"

@@ -21,16 +21,16 @@ pimc_top,bench_rx_latency_spread_cycles,0
 pimc_top,bench_sample_interval_cycles,16
 pimc_top,bench_through_latency_cycles,3
 pimc_top,bench_tracker_update_cycles,158
-pimc_top,cell_area_um2,16742.5
-pimc_top,core_area_um2,221064
-pimc_top,die_area_um2,223109
+pimc_top,cell_area_um2,17169.7
+pimc_top,core_area_um2,219353
+pimc_top,die_area_um2,221389
 pimc_top,excepted_endpoints,304
 pimc_top,exceptions,13
-pimc_top,hold_slack_ns,-0.004412
+pimc_top,hold_slack_ns,0.001289
 pimc_top,max_delays_ns,1.017
 pimc_top,period_ns,1.01725
-pimc_top,power_mw,310.641
-pimc_top,setup_slack_ns,0.003751
-pimc_top,synth_cells,84641
-pimc_top,timed_endpoints,59523
-pimc_top,wire_length_um,1.19445e+06
+pimc_top,power_mw,310.272
+pimc_top,setup_slack_ns,-0.011906
+pimc_top,synth_cells,84844
+pimc_top,timed_endpoints,59883
+pimc_top,wire_length_um,1.15596e+06
