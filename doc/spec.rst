@@ -736,13 +736,12 @@ Level               First plan  Synthesized  Buffers and   Corrected   Sign-off
                                              ties aside    plan        cells
 ==================  ==========  ===========  ============  ==========  ========
 pimc_branch         23,000      67,567       62,083        68,000      136,000
-pimc_top own logic  20,000      84,641       78,652        80,000      160,000
-Whole design        204,000     625,177      575,316       624,000
+pimc_top own logic  20,000      84,844       78,864        80,000      160,000
+Whole design        204,000     625,380      575,528       624,000
 ==================  ==========  ===========  ============  ==========  ========
 
-The partition's counts are those of the synthesis that run branch_pins was
-built from, and the top's those of run top_guides, both read by the size
-check of their complete sign-off. The corrected plan rounds up the
+The counts of both levels are those of the syntheses that run record_1 was
+built from, read by the size check of its complete sign-off at each level. The corrected plan rounds up the
 partition's full count and the top's count without buffers and ties. The
 cells setting of each level's sign-off is twice its corrected plan.
 
@@ -753,7 +752,7 @@ utilization. Each level has a goal on its die area, listed below.
 Level        Outline (um)         Die area (um2)  Goal (um2)
 ===========  ===================  ==============  ===============
 pimc_branch  202.176 x 102.06     20,634          at most 20,700
-pimc_top     518.4 x 430.38       223,109         at most 224,000
+pimc_top     514.404 x 430.38     221,389         at most 224,000
 ===========  ===================  ==============  ===============
 
 10.2 Cells by unit

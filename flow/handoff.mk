@@ -174,7 +174,7 @@ handoff-trials:
 
 # Setup at SS and hold at FF, one session each, on the top's final database
 # with its extraction. The run name and commit go into the document.
-IO_BUDGET_RUN   ?= top_guides
+IO_BUDGET_RUN   ?= record_1
 IO_BUDGET_WORK   = $(HANDOFF_WORK)/io_budget
 IO_BUDGET_DOC    = doc/io_budget.rst
 io_budget_lib_SS = $(BRANCH_VIEWS)/pimc_branch_slow.lib

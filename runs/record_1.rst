@@ -377,3 +377,7 @@ net into u_branch6) is gone: the same class of path now has +144.2 ps at
 its worst. doc/flat_timing.rst and doc/io_budget.rst were generated from
 this run's final databases (``make flat-timing-table`` and ``make
 io-budget`` with IO_BUDGET_RUN = record_1).
+
+With flat-timing failing, ``make signoff`` ended at 21:29 with ``FAILED
+build/own/checks.status`` (Error 1). The partition's and the top's stamps
+hold 0 (SIGNOFF PASS and SIGNOFF OPEN).
