@@ -45,9 +45,9 @@ cfg_rdata from each branch, so 34 bits belong to each branch.
 ==========
 
 All places in this section and the next were read from the final database
-of the top, run top_guides (build/top_flow/results/asap7/pimc_top/base/
-6_final.odb), with the partition of run branch_pins in each of the eight
-slots, by tests/latency/bus_stations.tcl at commit 0395bc2 (``make
+of the top, run record_1 (build/top_flow/results/asap7/pimc_top/base/
+6_final.odb), with the partition of the same run in each of the eight
+slots, by tests/latency/bus_stations.tcl at commit d9ff6b6 (``make
 bus-stations``, which reads TOP_FINAL).
 
 A station is the set of flops of one rank. Its centre is the mean of its
@@ -63,19 +63,19 @@ The stations of the two spine buses are listed below.
 ================  ===================  =====  ==============  ===========================
 Bus               Station              Flops  Centre x, y     Extent x, y
 ================  ===================  =====  ==============  ===========================
-CFR-to-DPD        u_through_north      264    261.0, 420.9    218.6 to 303.4, 397.4 to 429.3
-CFR-to-DPD        u_through_middle     264    261.3, 60.8     216.8 to 306.4, 3.0 to 149.3
-CFR-to-DPD        u_through_south      264    261.2, 48.3     218.3 to 307.4, 1.9 to 148.0
-Broadcast         launch register      129    279.4, 378.8    221.5 to 308.1, 315.1 to 426.1
-Broadcast         u_bcast_row0         129    280.5, 400.0    225.4 to 307.5, 342.4 to 421.5
-Broadcast         u_bcast_row1         129    281.7, 305.3    225.9 to 306.9, 292.1 to 318.3
-Broadcast         u_bcast_row2         129    282.0, 200.4    227.0 to 306.8, 169.8 to 214.4
-Broadcast         u_bcast_row3         129    281.0, 105.3    226.6 to 306.6, 86.4 to 183.9
+CFR-to-DPD        u_through_north      264    259.6, 409.1    214.9 to 304.0, 308.1 to 428.5
+CFR-to-DPD        u_through_middle     264    260.6, 21.5     214.8 to 304.1, 1.9 to 113.1
+CFR-to-DPD        u_through_south      264    260.8, 19.2     213.8 to 303.6, 1.6 to 110.2
+Broadcast         launch register      129    282.2, 388.3    221.1 to 305.4, 346.7 to 417.1
+Broadcast         u_bcast_row0         129    283.6, 406.2    216.5 to 305.5, 393.7 to 418.8
+Broadcast         u_bcast_row1         129    283.8, 304.8    215.7 to 306.0, 290.5 to 317.5
+Broadcast         u_bcast_row2         129    283.8, 199.8    215.4 to 306.1, 186.8 to 216.8
+Broadcast         u_bcast_row3         129    283.9, 105.1    216.4 to 306.2, 86.1 to 141.2
 ================  ===================  =====  ==============  ===========================
 
 The placer put the middle rank of the through bus in the south half of the
 spine, beside the south rank. The hop from u_through_north to
-u_through_middle therefore spans about 360 um in one cycle, and the two
+u_through_middle therefore spans about 390 um in one cycle, and the two
 others are short. The broadcast launch register sits in the north half,
 beside u_bcast_row0.
 
@@ -90,20 +90,21 @@ edge strips at their own pins. Each row station holds an input half
 ======  ==============  ==============================  ==============================  ==============
 Branch  u_rx_southN     u_rx_rowN, input half           u_rx_rowN, output half          u_rx_northN
 ======  ==============  ==============================  ==============================  ==============
-0       183.3, 1.4      212.3, 368.6 (349.4 to 386.6)   215.7, 394.3 (375.3 to 416.9)   183.2, 428.7
-1       339.4, 1.5      310.4, 351.1 (173.1 to 385.3)   310.6, 393.0 (375.8 to 429.0)   338.4, 428.7
-2       132.8, 1.4      212.1, 271.8 (256.8 to 279.7)   214.3, 381.4 (351.5 to 419.0)   132.7, 428.7
-3       390.1, 1.5      310.4, 257.1 (102.1 to 278.6)   309.0, 335.0 (274.3 to 428.5)   389.0, 428.7
-4       82.3, 1.4       215.3, 65.3 (7.0 to 175.5)      212.6, 186.2 (166.9 to 417.1)   82.2, 428.7
-5       440.5, 1.5      307.0, 53.0 (1.6 to 173.9)      310.6, 192.4 (166.6 to 428.5)   439.7, 428.8
-6       31.7, 1.5       191.4, 37.1 (1.4 to 72.9)       215.7, 81.2 (62.1 to 167.4)     31.5, 428.8
-7       491.1, 1.6      390.7, 21.9 (1.4 to 66.7)       308.9, 66.3 (59.4 to 80.7)      490.1, 428.8
+0       183.2, 1.4      211.7, 351.3 (305.6 to 381.8)   212.9, 390.7 (374.5 to 426.6)   183.3, 428.7
+1       335.6, 1.5      306.8, 340.5 (269.7 to 382.6)   306.9, 384.0 (375.8 to 409.6)   334.6, 428.9
+2       132.7, 1.4      216.3, 272.0 (262.4 to 277.8)   211.1, 401.6 (372.3 to 426.6)   132.7, 428.7
+3       386.1, 1.5      307.0, 263.5 (132.6 to 278.9)   307.1, 394.6 (287.6 to 426.6)   385.0, 428.8
+4       82.1, 1.4       211.1, 32.3 (1.6 to 171.4)      211.4, 202.2 (167.1 to 413.4)   82.1, 428.7
+5       436.6, 1.5      306.9, 40.7 (1.6 to 169.0)      306.7, 190.0 (166.3 to 340.2)   435.6, 428.8
+6       31.6, 1.6       65.6, 9.9 (1.4 to 69.4)         211.7, 114.3 (64.3 to 182.8)    31.7, 428.7
+7       487.1, 1.7      467.1, 5.0 (1.4 to 55.4)        306.0, 84.3 (61.0 to 169.8)     486.1, 428.9
 ======  ==============  ==============================  ==============================  ==============
 
 Every station holds 33 flops. The row stations stand in the channels
-(x 208.2 to 216.2 um west of the spine and 306.2 to 314.2 um east of it)
-or at the spine's edge, except the input halves of branches 6 and 7,
-which the placer spread along the south strip under their partitions.
+(x 208.2 to 214.2 um west of the spine and 304.2 to 310.2 um east of it)
+or just inside the spine's edge, except the input halves of branches 6
+and 7, which the placer spread along the south strip under their
+partitions.
 
 2.3 Port buses
 --------------
@@ -115,12 +116,12 @@ configuration bus, are listed below.
 ==================  ===============================  =====  ==============  ===========================
 Bus                 Registers                        Flops  Centre x, y     Extent x, y
 ==================  ===============================  =====  ==============  ===========================
-TX reference        TX input register, capture       264    222.8, 326.6    214.1 to 243.9, 214.1 to 422.8
-Register port       front end, capture               51     214.3, 252.7    211.7 to 218.2, 237.1 to 275.7
-Register port       front end, launch of reg_ack,    33     216.9, 236.9    212.7 to 220.4, 224.6 to 274.1
+TX reference        TX input register, capture       264    217.6, 324.6    211.5 to 240.7, 213.3 to 420.9
+Register port       front end, capture               51     213.2, 254.7    211.8 to 215.4, 242.2 to 263.2
+Register port       front end, launch of reg_ack,    33     215.9, 238.9    212.4 to 218.6, 230.6 to 249.5
                     reg_rdata
-Configuration       spine, launch to partitions      49     231.5, 249.6    213.7 to 302.5, 91.0 to 398.2
-Configuration       spine, capture from partitions   132    241.6, 242.1    210.4 to 311.9, 84.0 to 388.3
+Configuration       spine, launch to partitions      49     231.2, 273.9    211.2 to 306.4, 94.5 to 393.1
+Configuration       spine, capture from partitions   132    235.0, 258.7    210.5 to 307.4, 76.1 to 388.3
 ==================  ===============================  =====  ==============  ===========================
 
 The scan chains have no stations of their own. Chains 0 to 31 run from
@@ -131,36 +132,36 @@ through the top's own flops.
 ----------------
 
 Each trunk is a chain of BUFx12f that starts at the input net of the root
-buffer clkroot_spine (218.8, 215.3), as section 8.3 of the specification
+buffer clkroot_spine (216.8, 215.3), as section 8.3 of the specification
 describes. The repeaters of each trunk are listed below.
 
 =====================  =========  ==============  ===========================
 Trunk                  Repeaters  Centre x, y     Extent x, y
 =====================  =========  ==============  ===========================
-clktrunk_u_branch0     6          218.7, 283.6    217.1 to 220.1, 216.3 to 351.5
-clktrunk_u_branch1     4          226.5, 301.0    218.2 to 249.3, 214.7 to 371.5
-clktrunk_u_branch2     8          218.8, 241.2    218.2 to 220.3, 216.3 to 267.0
-clktrunk_u_branch3     6          240.8, 253.1    218.2 to 287.4, 213.3 to 267.8
-clktrunk_u_branch4     8          218.5, 189.5    216.6 to 219.2, 163.6 to 215.2
-clktrunk_u_branch5     6          241.0, 177.4    218.2 to 287.3, 163.1 to 216.3
-clktrunk_u_branch6     6          219.1, 147.5    218.2 to 221.5, 79.1 to 215.7
-clktrunk_u_branch7     4          225.9, 129.6    216.9 to 249.2, 59.1 to 214.7
-clktrunk_north_west_0  16         216.0, 334.6    187.9 to 219.8, 216.0 to 429.0
-clktrunk_north_west_1  15         206.7, 348.0    141.9 to 220.4, 215.5 to 428.8
-clktrunk_north_west_2  15         193.5, 358.6    95.1 to 219.2, 214.1 to 429.3
-clktrunk_north_west_3  14         180.0, 364.9    55.6 to 219.5, 216.8 to 429.3
-clktrunk_north_east_0  15         239.9, 356.0    218.2 to 328.9, 215.5 to 429.3
-clktrunk_north_east_1  14         254.5, 363.5    218.2 to 373.3, 214.7 to 429.0
-clktrunk_north_east_2  13         270.7, 369.6    217.4 to 417.8, 216.3 to 429.3
-clktrunk_north_east_3  12         285.8, 373.3    217.7 to 455.7, 214.9 to 429.3
-clktrunk_south_west_0  16         215.9, 96.3     187.8 to 219.2, 1.4 to 217.3
-clktrunk_south_west_1  15         206.8, 82.5     142.1 to 220.5, 1.4 to 216.0
-clktrunk_south_west_2  15         193.5, 72.1     95.0 to 219.2, 1.4 to 213.8
-clktrunk_south_west_3  14         179.7, 66.0     55.1 to 219.2, 1.6 to 214.9
-clktrunk_south_east_0  15         239.7, 74.8     217.1 to 328.6, 1.4 to 215.5
-clktrunk_south_east_1  14         254.6, 67.0     217.8 to 374.1, 1.1 to 216.8
-clktrunk_south_east_2  13         270.9, 61.4     218.2 to 417.9, 1.6 to 215.5
-clktrunk_south_east_3  12         286.1, 57.4     218.2 to 456.5, 1.6 to 214.1
+clktrunk_u_branch0     5          216.5, 280.0    215.1 to 217.4, 216.0 to 344.5
+clktrunk_u_branch1     4          224.1, 300.6    216.2 to 245.8, 214.9 to 371.5
+clktrunk_u_branch2     7          216.9, 239.9    215.6 to 218.3, 216.0 to 264.3
+clktrunk_u_branch3     5          237.5, 252.0    216.2 to 279.1, 213.6 to 267.6
+clktrunk_u_branch4     7          216.5, 191.0    215.1 to 217.2, 166.1 to 216.5
+clktrunk_u_branch5     5          236.8, 178.6    216.2 to 278.9, 163.1 to 216.5
+clktrunk_u_branch6     5          216.7, 150.6    216.1 to 217.2, 86.4 to 213.6
+clktrunk_u_branch7     4          223.8, 130.8    216.2 to 245.7, 59.1 to 217.9
+clktrunk_north_west_0  16         213.8, 335.0    184.7 to 217.2, 216.3 to 429.3
+clktrunk_north_west_1  16         204.6, 348.6    138.9 to 217.2, 214.4 to 429.3
+clktrunk_north_west_2  15         191.7, 358.5    93.6 to 217.4, 216.5 to 429.3
+clktrunk_north_west_3  14         177.9, 364.8    53.7 to 217.3, 215.5 to 429.3
+clktrunk_north_east_0  15         238.0, 355.6    216.2 to 327.4, 215.5 to 428.5
+clktrunk_north_east_1  14         252.6, 363.6    216.1 to 371.8, 215.7 to 429.0
+clktrunk_north_east_2  13         268.7, 369.3    216.2 to 415.5, 214.9 to 429.0
+clktrunk_north_east_3  12         283.5, 373.4    216.2 to 453.0, 216.0 to 429.3
+clktrunk_south_west_0  16         213.9, 96.0     185.2 to 218.3, 1.4 to 216.0
+clktrunk_south_west_1  16         204.6, 82.0     138.9 to 217.2, 1.6 to 215.5
+clktrunk_south_west_2  15         191.5, 72.1     93.1 to 217.2, 1.6 to 214.1
+clktrunk_south_west_3  14         178.5, 66.2     55.0 to 217.2, 1.1 to 217.3
+clktrunk_south_east_0  15         237.9, 74.8     216.2 to 326.9, 1.4 to 215.7
+clktrunk_south_east_1  14         252.6, 67.3     216.2 to 371.6, 1.9 to 214.4
+clktrunk_south_east_2  13         268.9, 61.7     216.2 to 416.0, 2.2 to 217.1
+clktrunk_south_east_3  12         283.5, 57.2     215.1 to 452.9, 1.1 to 216.0
 =====================  =========  ==============  ===========================
 
 3 Layers and feedthroughs
@@ -176,30 +177,30 @@ no net of any bus is unrouted.
 ==================  =====  ======  ======  ======  ======  ======  ======
 Bus                 Nets   M2      M3      M4      M5      M6      M7
 ==================  =====  ======  ======  ======  ======  ======  ======
-CFR-to-DPD          4310   3210    39813   2332    69708   414     4981
-RX input 0          395    1385    8894    455     3588    35      223
-RX input 1          394    1195    7589    431     4722    110     343
-RX input 2          390    2796    7017    582     2153    67      94
-RX input 3          387    2387    6128    641     2983    242     109
-RX input 4          374    1730    3692    1373    2044    1797    103
-RX input 5          369    1629    3084    1687    2566    1577    192
-RX input 6          452    493     1899    383     107     5801    405
-RX input 7          468    1347    1841    938     244     4486    309
-RX output 0         211    1087    1533    380     81      68      248
-RX output 1         208    878     1680    205     73      12      67
-RX output 2         240    1784    3250    307     1083    1051    796
-RX output 3         256    2039    3779    554     942     284     433
-RX output 4         348    330     4854    346     1181    4119    2368
-RX output 5         333    374     5060    1845    1676    2374    1670
-RX output 6         434    489     3655    308     4242    6080    4220
-RX output 7         431    251     3295    252     5042    5909    3863
-Broadcast           1686   4495    18585   35276   24908   17818   1759
-TX reference        849    1693    2489    1463    2044    55051   831
-Register port       271    370     462     162     6       16453   268
-Configuration       530    3394    22638   9516    12501   5094    10646
-Scan, chains 0-31   228    260     2977    3099    6104    13587   745
-Scan, chains 32-40  91     103     1566    76      413     4165    452
-Clock trunks        277    15      69      110     75      3015    4146
+CFR-to-DPD          4593   3210    50240   1559    43700   2002    20002
+RX input 0          424    1027    4194    692     5976    228     2537
+RX input 1          432    931     4786    465     5620    246     2234
+RX input 2          405    1383    2304    863     4697    1503    2238
+RX input 3          407    1574    3458    509     4678    1173    1078
+RX input 4          454    1848    3605    202     1648    2706    567
+RX input 5          456    1054    4037    182     1373    3497    423
+RX input 6          558    562     1856    220     260     6136    343
+RX input 7          564    583     1832    403     185     5565    408
+RX output 0         268    767     1228    199     205     321     444
+RX output 1         251    668     1140    197     266     272     481
+RX output 2         304    865     1377    367     240     1755    3594
+RX output 3         298    761     1020    411     700     1641    3433
+RX output 4         343    200     3069    226     1946    4417    3452
+RX output 5         357    197     3620    153     2016    4326    2912
+RX output 6         455    274     3531    228     3263    6231    5312
+RX output 7         461    269     2706    224     4083    6000    5347
+Broadcast           3363   12477   12693   28245   19738   14238   11420
+TX reference        831    940     2044    1275    2826    54801   464
+Register port       271    327     729     162     16      16418   412
+Configuration       920    1241    17230   8234    7722    9381    18300
+Scan, chains 0-31   305    172     1558    1233    1917    15526   6356
+Scan, chains 32-40  98     127     1549    92      535     4147    721
+Clock trunks        273    24      65      68      48      2984    4165
 ==================  =====  ======  ======  ======  ======  ======  ======
 
 The partitions route only on M1 to M5, so a top wire over a partition is a
@@ -207,32 +208,38 @@ feedthrough on M6 or M7. The feedthroughs are listed below, in um of wire
 over each partition's core. Wire in the 1.08 um band between a partition's
 outline and its core, and the pin access stubs, are not counted.
 
-==================  ==============================================================
+==================  ================================================================
 Bus                 Feedthrough (M6, M7)
-==================  ==============================================================
-RX input 1          u_branch7: 21.5, 39.2
-RX input 3          u_branch7: 86.6, 88.9
-RX input 4          u_branch6: 52.8, 0
-RX input 5          u_branch7: 190.1, 51.9
-RX input 7          u_branch7: 189.3, 19.9
-RX output 3         u_branch1: 21.5, 11.4
-RX output 4         u_branch0: 2386.1, 790.7
-RX output 5         u_branch1: 1975.5, 555.5
-RX output 6         u_branch0: 3717.7, 1016.3. u_branch2: 39.0, 16.4
-RX output 7         u_branch1: 2915.9, 874.4. u_branch3: 51.1, 25.5
-TX reference        u_branch0: 33038.2, 397.2. u_branch2: 17815.2, 110.6
-Register port       u_branch2: 15623.9, 284.6
-Configuration       u_branch3: 8.5, 109.4. u_branch5: 5.7, 96.9. u_branch7: 0, 27.7
-Scan, chains 0-31   u_branch4: 5806.0, 68.3. u_branch6: 6806.1, 46.7
-Scan, chains 32-40  u_branch4: 1800.2, 0. u_branch6: 1802.0, 9.3
-Clock trunks        u_branch0: 6.6, 0
-==================  ==============================================================
+==================  ================================================================
+RX input 1          u_branch7: 10.5, 65.2
+RX input 3          u_branch7: 204.2, 135.9
+RX input 4          u_branch6: 62.6, 17.3
+RX input 5          u_branch7: 265.7, 95.6
+RX input 6          u_branch6: 90.3, 6.2
+RX input 7          u_branch7: 566.4, 59.3
+RX output 0         u_branch0: 121.3, 50.2
+RX output 1         u_branch1: 68.5, 68.7
+RX output 2         u_branch0: 146.4, 118.8
+RX output 3         u_branch1: 252.2, 80.4
+RX output 4         u_branch0: 578.0, 279.1
+RX output 5         u_branch1: 1149.4, 353.4
+RX output 6         u_branch0: 446.2, 62.8
+RX output 7         u_branch1: 689.6, 266.8
+TX reference        u_branch0: 33032.1, 304.6. u_branch2: 17809.0, 69.2
+Register port       u_branch2: 15631.3, 375.3
+Configuration       u_branch0: 0, 63.7
+Scan, chains 0-31   u_branch4: 5804.1, 47.4. u_branch6: 6606.2, 63.4
+Scan, chains 32-40  u_branch0: 103.3, 0. u_branch4: 1800.1, 0. u_branch6: 1800.1, 0
+Clock trunks        u_branch0: 9.0, 0
+==================  ================================================================
 
-The CFR-to-DPD bus, the broadcast and RX inputs 0, 2 and 6 and outputs 0
-to 2 have no feedthrough. The west-edge ports (TX reference, register port
-and scan) cross the west column on M6, as section 8.2 of the specification
-plans for them. The RX outputs of rows 2 and 3 reach their north pins over the
-row-0 partition of their own column, mostly on M6.
+The CFR-to-DPD bus, the broadcast and RX inputs 0 and 2 have no
+feedthrough. The west-edge ports (TX reference, register port and scan)
+cross the west column on M6, as section 8.2 of the specification plans for
+them. Every RX output reaches its north pin partly over the row-0
+partition of its own column, and those of rows 2 and 3 cross it mostly on
+M6. The other RX inputs cross the row-3 partition of their own column,
+which for branches 6 and 7 is their own.
 
 4 Latency
 =========
@@ -241,11 +248,10 @@ A latency is counted as section 7 of the specification counts it, from
 the edge that captures a word at the near end to the edge that captures it
 at the far end. The testbench described in Latency measurement, section 1,
 measured every figure below on the RTL (``make latency``, Icarus Verilog 13)
-and on the final netlists of run top_guides with the partition of run
-branch_pins in all eight instances (``make latency-flat``, Verilator 5.046,
-zero delay). Both runs were made on commit 0395bc2, in a working tree
-that held the testbench's tracker, RX split and TX reference measurements
-before they were committed.
+and on the final netlists of run record_1, with the partition of the same
+run in all eight instances (``make latency-flat``, Verilator 5.046, zero
+delay). Both runs were made as checks of run record_1, and each passed
+and caught its fault trial.
 
 The per-branch figures are listed below. Each holds for every sample of
 the run (22 broadcast and 18 RX samples per branch), and each cell gives
@@ -297,9 +303,6 @@ Clock trunks        none            none            insertion delay, checked by 
 - The netlist run is zero-delay, so it checks the flop ranks and not their
   timing. Whether each hop fits its cycle is shown by the flat timing
   across both levels.
-- The stations and lengths are those of run top_guides. The partition's
-  floorplan is being changed (Dharwad-PIMC Integration Notes, section 1), and the top
-  must be routed again with the new partition before these tables hold
-  for it.
+- The stations and lengths are those of run record_1.
 - Lengths are drawn wire only. Vias and the partitions' own wiring are not
   counted.
